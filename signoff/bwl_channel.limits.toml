@@ -34,3 +34,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 53% utilization at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max = 12359.0

@@ -78,3 +78,8 @@ min = 8.0
 [[goal]]
 figure = "bench_max_bypass_latency_cycles"
 max = 6.0
+
+# outline at RTL freeze: the partitions at 53% in one column, 2:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 96868.0
