@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # Level settings start empty, so a sub-make for a block inherits none of the top's
 LEVEL_SETTINGS := KEEP_MODULES BLACKBOXES BLOCKS MACROS CLOCK_PERIOD_PS DIE_AREA CORE_AREA MACRO_HALO \
   TARGET_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_NOT_LAST \
-  PLACE_DENSITY PINS_WEST PINS_EAST PINS_SOUTH PINS_NORTH CLOCK_PIN KEEPOUT WEST_STRIP SOUTH_MARGIN \
+  PLACE_DENSITY SCAN_PORT_SIDE PINS_WEST PINS_EAST PINS_SOUTH PINS_NORTH CLOCK_PIN KEEPOUT WEST_STRIP SOUTH_MARGIN \
   CHANNEL_GAP RESERVED_M7 DESKEW_GAPS ASPECT_RATIO CHANNEL_MAX PULL_TO_LOADS
 $(foreach setting,$(LEVEL_SETTINGS),$(eval $(setting) :=))
 
@@ -24,16 +24,22 @@ OUT := build/flow/$(DESIGN)
 LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 BLOCK_VIEWS := build/flow
+# A level above reads its blocks' routed views (make views). With
+# BLOCK_SOURCE=placed it reads the abstract of their placed databases instead,
+# which lets the top start while the blocks route; a top built so is redone from
+# its floorplan once the routed views differ.
+BLOCK_SOURCE ?= routed
+BLOCK_SUBDIR := $(if $(filter placed,$(BLOCK_SOURCE)),/placed)
 STUBS := $(OUT)/stubs
 RTL_FILES := $(shell scripts/design_files.py $(DESIGN_JSON) $(if $(BLOCKS),$(STUBS) $(foreach b,$(BLOCKS),designs/$(b).json)))
 STUB_FILES := $(foreach b,$(BLOCKS),$(STUBS)/$(b).sv)
 SDC := constraints/$(DESIGN).flow.sdc
 
-export DESIGN THREADS FLOW_HOME OUT REPORTS BLOCK_VIEWS RTL_FILES SDC
+export DESIGN THREADS FLOW_HOME OUT REPORTS BLOCK_VIEWS BLOCK_SUBDIR RTL_FILES SDC
 export TECH_LEF SC_LEFS LIBS_SS LIBS_TT LIBS_FF DFF_LIB DONT_USE SITE TAP_CELL TIE_HI TIE_LO BUFFER
 export MAKE_TRACKS SET_RC ABC_SCRIPT LCU_MAP KEEP_MODULES BLACKBOXES BLOCKS CLOCK_PERIOD_PS
 export DIE_AREA CORE_AREA MACRO_HALO TARGET_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER SUPPLY_PIN_LAYER
-export SCAN_CHAINS SCAN_NOT_LAST PLACE_DENSITY PINS_WEST PINS_EAST PINS_SOUTH PINS_NORTH CLOCK_PIN KEEPOUT
+export SCAN_CHAINS SCAN_NOT_LAST SCAN_PORT_SIDE PLACE_DENSITY PINS_WEST PINS_EAST PINS_SOUTH PINS_NORTH CLOCK_PIN KEEPOUT
 export WEST_STRIP SOUTH_MARGIN CHANNEL_GAP RESERVED_M7 DESKEW_GAPS ASPECT_RATIO CHANNEL_MAX PULL_TO_LOADS
 export MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
@@ -42,7 +48,7 @@ export FLOW_DIR := flow
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-BLOCK_FILES = $(foreach b,$(BLOCKS),$(BLOCK_VIEWS)/$(b)/$(b).lef $(foreach c,SS TT FF,$(BLOCK_VIEWS)/$(b)/$(b)_$(c).lib))
+BLOCK_FILES = $(foreach b,$(BLOCKS),$(BLOCK_VIEWS)/$(b)$(BLOCK_SUBDIR)/$(b).lef $(foreach c,SS TT FF,$(BLOCK_VIEWS)/$(b)$(BLOCK_SUBDIR)/$(b)_$(c).lib))
 
 # What each stage reads besides its scripts: stamps hash these values too
 SYNTH_VALUES = "$(DESIGN)" "$(RTL_FILES)" "$(LIBS_SYNTH)" "$(DFF_LIB)" "$(DONT_USE)" "$(KEEP_MODULES)" "$(BLACKBOXES)" \
@@ -51,7 +57,7 @@ FLOORPLAN_VALUES = "$(SDC)" "$(TECH_LEF)" "$(SC_LEFS)" "$(BLOCKS)" "$(DIE_AREA)"
   "$(PINS_WEST)" "$(PINS_EAST)" "$(PINS_SOUTH)" "$(PINS_NORTH)" "$(SITE)" "$(TAP_CELL)" "$(KEEPOUT)" \
   "$(WEST_STRIP)" "$(SOUTH_MARGIN)" "$(CHANNEL_GAP)" "$(RESERVED_M7)" "$(DESKEW_GAPS)"
 PDN_VALUES = "$(SUPPLY_PIN_LAYER)"
-PLACE_VALUES = "$(PLACE_DENSITY)" "$(PULL_TO_LOADS)" "$(SCAN_CHAINS)" "$(SCAN_NOT_LAST)" "$(MIN_ROUTING_LAYER)" "$(MAX_ROUTING_LAYER)" "$(DONT_USE)"
+PLACE_VALUES = "$(PLACE_DENSITY)" "$(PULL_TO_LOADS)" "$(SCAN_CHAINS)" "$(SCAN_NOT_LAST)" "$(SCAN_PORT_SIDE)" "$(MIN_ROUTING_LAYER)" "$(MAX_ROUTING_LAYER)" "$(DONT_USE)"
 
 .PHONY: all synth floorplan scan_swap pdn place abstract check blocks outline run clean FORCE
 .PRECIOUS: $(OUT)/%.stamp
@@ -63,12 +69,12 @@ floorplan: $(OUT)/2_1_floorplan.odb
 scan_swap: $(OUT)/2_2_scan_swap.odb
 pdn: $(OUT)/2_3_pdn.odb
 place: $(OUT)/3_4_placed.odb $(REPORTS)/place_summary.rpt
-abstract: $(OUT)/$(DESIGN).lef
+abstract: $(OUT)/placed/$(DESIGN).lef
 
 # Both levels, the partition's views first
 .PHONY: channel top
 channel:
-	$(MAKE) DESIGN=bwl_channel place abstract check
+	$(MAKE) DESIGN=bwl_channel place check
 top: channel
 	$(MAKE) DESIGN=bwl_top place check
 
@@ -121,17 +127,19 @@ $(REPORTS)/place_summary.rpt: $(OUT)/3_report.stamp | $(OUT)/3_4_placed.odb
 	$(OPENROAD) flow/report.tcl > $(LOGS)/3_report.log 2>&1 || (tail -20 $(LOGS)/3_report.log; false)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/image.tcl > $(LOGS)/3_image.log 2>&1 && test -s $(REPORTS)/placed.png || (tail -20 $(LOGS)/3_image.log; false)
 
-# Abstract for the level above: LEF, then one Liberty view per corner, each in its own session
+# Abstract of the placed database for an early start of the level above (in
+# placed/): LEF, then one Liberty view per corner, each in its own session
 $(OUT)/4_abstract.stamp: $(OUT)/3_place.stamp FORCE
 	@scripts/stamp $@ $< flow/abstract.tcl flow/load.tcl
 
-$(OUT)/$(DESIGN).lef: $(OUT)/4_abstract.stamp | $(OUT)/3_4_placed.odb
+$(OUT)/placed/$(DESIGN).lef: $(OUT)/4_abstract.stamp | $(OUT)/3_4_placed.odb
+	mkdir -p $(OUT)/placed
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(OPENROAD) flow/abstract.tcl > $(LOGS)/4_abstract_$$corner.log 2>&1 || { tail -20 $(LOGS)/4_abstract_$$corner.log; exit 1; }; \
 	done
 
 blocks:
-	@for block in $(BLOCKS); do $(MAKE) --no-print-directory DESIGN=$$block abstract || exit 1; done
+	@for block in $(BLOCKS); do $(MAKE) --no-print-directory DESIGN=$$block $(if $(BLOCK_SUBDIR),abstract,views) || exit 1; done
 
 # Floorplan and scan targets, held against the placed database
 check: $(OUT)/3_4_placed.odb

@@ -36,10 +36,10 @@ set_input_delay {*}$reg -max 8000 [get_ports {reg_req reg_write reg_addr* reg_wd
 set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_err reg_rdata*}]
 set_output_delay {*}$reg -max 8000 [get_ports {reg_ack reg_err reg_rdata*}]
 
-# Scan chains at 20% of the period, chains 0 to 16 on clk_dsp and 17 on clk_reg
+# Scan chains at 20% of the period, chains 0 to 16, 18 and 19 on clk_dsp and 17 on clk_reg
 set dsp_chain_in {}
 set dsp_chain_out {}
-for {set chain 0} {$chain < 17} {incr chain} {
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 18 19} {
     lappend dsp_chain_in "scan_in\[$chain\]"
     lappend dsp_chain_out "scan_out\[$chain\]"
 }

@@ -39,7 +39,8 @@ Placement and routing around the block
   below the keep-out, and the register port, clocks, resets and scan on the
   south edge.
 * A quarter of the M7 tracks over the whole block are left free in stripes
-  of 1.25 um every 5 um, for the chip's clock and trigger nets. They appear
+  of 21 tracks every 80 on the 0.064 um M7 grid (1.344 um every 5.12 um,
+  1,785 of 6,879 tracks), for the chip's clock and trigger nets. They appear
   as M7 obstructions everywhere except in the stripes.
 * The north-east 25 x 25 um is kept out for the chip's temperature and
   process monitor. It has no cells and no wire below M8.

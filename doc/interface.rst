@@ -27,8 +27,8 @@ reg_ack           out  1      south  clk_reg   acknowledge, four-phase
 reg_err           out  1      south  clk_reg   access refused, valid with reg_ack
 reg_rdata         out  32     south  clk_reg   read data, valid with reg_ack
 scan_en           in   1      south  both      scan shift enable
-scan_in           in   18     south  both      chain inputs
-scan_out          out  18     south  both      chain outputs
+scan_in           in   20     south  both      chain inputs
+scan_out          out  20     south  both      chain outputs
 ================  ===  =====  =====  ========  ==========================================
 
 Sample s = 0 is the first in time. Samples are two's complement, 10 bits in
@@ -36,7 +36,8 @@ and 16 bits out, with a gain of 32 (an ADC code of 1 becomes 32 at the
 output) in both the bypass and the limiter path.
 
 Scan chains 0 to 15 are the partitions' chains (channel c owns chains 4c to
-4c+3), chain 16 is the top's clk_dsp chain and chain 17 its clk_reg chain.
+4c+3), chains 16, 18 and 19 are the top's clk_dsp chains and chain 17 its
+clk_reg chain.
 With scan_en low the chains are not used and scan_out is don't care.
 
 Register port protocol

@@ -1,4 +1,4 @@
-# Abstract of the placed block: LEF with its pins and M6 supply pins, and a
+# Abstract of the placed block, in placed/ for an early start of the level above: LEF with its pins and M6 supply pins, and a
 # Liberty view of one corner. Every corner is written in a session of its own,
 # since with several loaded each view gets the slow clock-to-output.
 source $::env(FLOW_DIR)/load.tcl
@@ -22,12 +22,12 @@ read_sdc $copy
 
 source $::env(SET_RC)
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_$corner $::env(OUT)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(OUT)/placed/${design}_$corner.lib
 
 # A full OBS on the top routing layer makes the global router give the layer
 # above no capacity over the block, so no net of the top crossed a partition
 # on M7. The level above blocks that layer over the block itself.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUT)/$design.lef
-  strip_obstruction $::env(OUT)/$design.lef $::env(MAX_ROUTING_LAYER)
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/placed/$design.lef
+  strip_obstruction $::env(OUT)/placed/$design.lef $::env(MAX_ROUTING_LAYER)
 }

@@ -30,10 +30,13 @@ MACRO_HALO := 1.08
 DESKEW_GAPS := 9.0 3.0
 TARGET_UTILIZATION :=
 
-# A quarter of the M7 tracks stay free for later, in stripes between the M9
-# pairs and the M5 straps. The phase puts them between the pairs that
-# bwl_top.pdn.tcl places over the partition strap ends, and pdn fails otherwise.
-RESERVED_M7 := 5.0 1.25 4.546
+# A quarter of the M7 tracks stay free for the chip, in stripes of 21 tracks
+# every 80 (5.12 um at the 0.064 um pitch): 85 stripes hold 1,785 of the die's
+# 6,879 tracks (25.9%). The M5 straps share the period and the M9 pairs have
+# twice it, so every via stack that lands on M7 falls between the stripes.
+# Track 76 puts the stripes between the pairs that bwl_top.pdn.tcl places over
+# the partition strap ends, and pdn fails otherwise.
+RESERVED_M7 := 80 21 76
 
 # Pins: each channel's samples in its own lane, acq pins below the keep-out
 PINS_WEST := adc_data*
@@ -47,8 +50,12 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 SUPPLY_PIN_LAYER := M9
 
-# Scan: chain 16 on clk_dsp and chain 17 on clk_reg, as the partitions hold 0 to 15
-SCAN_CHAINS := clk_dsp:16 clk_reg:17
+# Scan: chains 16, 18 and 19 on clk_dsp and chain 17 on clk_reg, as the
+# partitions hold 0 to 15. Three clk_dsp chains of about 1,300 flops match the
+# partitions' chains, so no chain sets the shift time alone. The ports are on
+# the south edge, so the chains run in upright bands and end near them.
+SCAN_CHAINS := clk_dsp:16,18,19 clk_reg:17
+SCAN_PORT_SIDE := south
 SCAN_NOT_LAST := stage1
 
 # Placement. Each lane's APPLY strobe stage stands in its part of the east

@@ -1,8 +1,8 @@
 # Own lower grid (followpins, M5 and M6 straps), a mesh of M8 and M9 above
 # everything, and stacked vias from M9 down to the M6 straps of every partition.
 # M7 carries no straps, and every via landing on it sits outside the reserved
-# stripes: the M5 straps share the stripes' 5 um period and the M9 pairs fall
-# between them.
+# stripes: the M5 straps share the stripes' period, in the middle of each gap,
+# and the M9 pairs have twice the period and fill every other gap.
 set block [ord::get_db_block]
 set core_x [microns [[$block getCoreArea] xMin]]
 
@@ -11,7 +11,7 @@ set core_x [microns [[$block getCoreArea] xMin]]
 # the last via stack otherwise carries its whole tail current along M6.
 set m9_width 1.2
 set m9_spacing 1.0
-set m9_pitch 10.0
+set m9_pitch 10.24
 set pair [expr {2 * $m9_width + $m9_spacing}]
 set strap_west {}
 set strap_east {}
@@ -34,22 +34,43 @@ set first [expr {$strap_west + ($spare - floor($spare / $m9_pitch) * $m9_pitch) 
 set m9_offset [expr {fmod($first + $m9_width / 2 - $core_x, $m9_pitch)}]
 puts [format "M9 pairs from x %.3f, strap ends %.3f and %.3f" $first $strap_west $strap_east]
 
-# No pair may cover a reserved M7 stripe, since its via stacks land on M7
+# No pair may cover a reserved M7 stripe, since its via stacks land on M7.
+# The M5 pairs stand in the middle of the gaps between the stripes.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.12
+set m5_offset 1.3
 if {[llength [env_list RESERVED_M7]]} {
-  lassign $::env(RESERVED_M7) period width centre
-  set stripe [expr {fmod($core_x + $centre - $width / 2 - $first, $period)}]
+  lassign $::env(RESERVED_M7) period_tracks width_tracks first_track
+  set xs [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+  set pitch [microns [expr {[lindex $xs 1] - [lindex $xs 0]}]]
+  set period [expr {$period_tracks * $pitch}]
+  set width [expr {$width_tracks * $pitch}]
+  set start [expr {[microns [lindex $xs $first_track]] - $pitch / 2}]
+  if {abs($m9_pitch - 2 * $period) > 1e-6 || abs($m5_pitch - $period) > 1e-6} {
+    error "the M5 and M9 pitches do not follow the reserved stripes' period of $period um"
+  }
+  set stripe [expr {fmod($start - $first, $period)}]
   if {$stripe < 0} {
     set stripe [expr {$stripe + $period}]
   }
   if {$stripe < $pair || $stripe + $width > $period} {
     error [format "M9 pair of %.2f um from x %.3f meets the reserved M7 stripes" $pair $first]
   }
+  set gap [expr {$period - $width}]
+  set m5_pair [expr {2 * $m5_width + $m5_spacing}]
+  set m5_offset [expr {fmod($start + $width + ($gap - $m5_pair) / 2 + $m5_width / 2 - $core_x, $period)}]
+  if {$m5_offset < 0} {
+    set m5_offset [expr {$m5_offset + $period}]
+  }
+  puts [format "reserved stripes of %.3f um every %.3f um from x %.3f, M9 pair %.3f um after a stripe's start, M5 offset %.3f" \
+    $width $period $start $stripe $m5_offset]
 }
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.0 -offset 1.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 0.5
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset -starts_with POWER

@@ -56,19 +56,24 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Reserved tracks: stripes of routing blockage (period, width, centre from the core's west edge)
+# Reserved tracks: stripes of routing blockage on the M7 track grid
+# (period and width in tracks, and the first stripe's first track). Each
+# stripe runs from half a pitch before its first track to half a pitch after
+# its last, so it covers exactly its own tracks.
 if {[llength [env_list RESERVED_M7]]} {
-  lassign $::env(RESERVED_M7) period width centre
+  lassign $::env(RESERVED_M7) period width first
   set layer [$tech findLayer M7]
   set die [$block getDieArea]
-  set x [expr {[microns [[$block getCoreArea] xMin]] + $centre - $width / 2}]
+  set xs [[$block findTrackGrid $layer] getGridX]
+  set pitch [expr {[lindex $xs 1] - [lindex $xs 0]}]
   set stripes 0
-  while {$x + $width <= [microns [$die xMax]]} {
-    odb::dbObstruction_create $block $layer [um $x] [$die yMin] [um [expr {$x + $width}]] [$die yMax]
-    set x [expr {$x + $period}]
+  for {set track $first} {$track + $width <= [llength $xs]} {incr track $period} {
+    set x1 [expr {max([$die xMin], [lindex $xs $track] - $pitch / 2)}]
+    set x2 [expr {min([$die xMax], [lindex $xs [expr {$track + $width - 1}]] + $pitch / 2)}]
+    odb::dbObstruction_create $block $layer $x1 [$die yMin] $x2 [$die yMax]
     incr stripes
   }
-  puts "reserved $stripes stripes of M7"
+  puts "reserved $stripes stripes of $width M7 tracks every $period tracks, [expr {$stripes * $width}] of [llength $xs] tracks"
 }
 
 source $::env(FLOW_DIR)/$::env(DESIGN).pins.tcl

@@ -20,7 +20,7 @@ proc read_libraries {{corner SS}} {
 proc block_libs {corner} {
   set libs {}
   foreach block [env_list BLOCKS] {
-    lappend libs $::env(BLOCK_VIEWS)/$block/${block}_$corner.lib
+    lappend libs $::env(BLOCK_VIEWS)/$block$::env(BLOCK_SUBDIR)/${block}_$corner.lib
   }
   return $libs
 }
@@ -34,7 +34,7 @@ proc read_physical {} {
     read_lef $lef
   }
   foreach block [env_list BLOCKS] {
-    read_lef $::env(BLOCK_VIEWS)/$block/$block.lef
+    read_lef $::env(BLOCK_VIEWS)/$block$::env(BLOCK_SUBDIR)/$block.lef
   }
 }
 

@@ -1,8 +1,9 @@
 # Scan stitching by location, after global placement.
 # SCAN_CHAINS gives each clock its chain numbers (clk_dsp:0,1,2,3). The flops
-# of a clock are split into horizontal bands of equal count, one per chain, and
-# each chain runs east along the lower half of its band and back west along the
-# upper half, so it starts and ends near the scan ports on the west edge.
+# of a clock are split into bands of equal count, one per chain, and each chain
+# runs away from the scan ports along one half of its band and back along the
+# other, so it starts and ends near them. SCAN_PORT_SIDE gives the ports' edge:
+# west (the default) gives horizontal bands, south upright ones.
 set block [ord::get_db_block]
 
 # Clock port behind a clock pin, through clock gates and buffers
@@ -87,6 +88,7 @@ foreach inst [$block getInsts] {
 }
 
 set not_last [env_list SCAN_NOT_LAST]
+set port_side [expr {[llength [env_list SCAN_PORT_SIDE]] ? $::env(SCAN_PORT_SIDE) : "west"}]
 foreach entry [split $::env(SCAN_CHAINS)] {
   lassign [split $entry :] clock numbers
   set chains [split $numbers ,]
@@ -96,13 +98,20 @@ foreach entry [split $::env(SCAN_CHAINS)] {
   set members $flops($clock)
   unset flops($clock)
 
-  # Bands of equal count by height
-  set by_y [lsort -integer -index 1 [lmap inst $members {list $inst {*}[lreverse [center $inst]]}]]
-  set count [llength $by_y]
+  # Bands of equal count across the side of the scan ports: horizontal bands
+  # for ports on the west edge, upright ones for ports on the south edge.
+  # Each entry is {inst across along}, where "along" runs away from the ports.
+  if {$port_side eq "south"} {
+    set entries [lmap inst $members {list $inst {*}[center $inst]}]
+  } else {
+    set entries [lmap inst $members {list $inst {*}[lreverse [center $inst]]}]
+  }
+  set by_band [lsort -integer -index 1 $entries]
+  set count [llength $by_band]
   set per [expr {int(ceil(double($count) / [llength $chains]))}]
   for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
-    set band [lrange $by_y [expr {$index * $per}] [expr {($index + 1) * $per - 1}]]
+    set band [lrange $by_band [expr {$index * $per}] [expr {($index + 1) * $per - 1}]]
     set half [expr {[llength $band] / 2}]
     set out [lsort -integer -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
     set back [lsort -integer -decreasing -index 2 [lrange $band $half end]]

@@ -16,8 +16,8 @@ module bwl_top (
   output logic         reg_err,
   output logic [31:0]  reg_rdata,
   input  logic         scan_en,
-  input  logic [17:0]  scan_in,
-  output logic [17:0]  scan_out
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out
 );
 
   logic              rst_dsp;
@@ -70,7 +70,7 @@ module bwl_top (
   logic [3:0][127:0] shifted_data;
   logic [3:0]        shifted_valid;
 
-  logic [1:0]        unused_scan;
+  logic [3:0]        unused_scan;
 
   // Resets
   reset_synchronizer u_dsp_reset (
@@ -312,8 +312,8 @@ module bwl_top (
     );
   end
 
-  // Chains 16 and 17 are stitched by the flow
-  assign scan_out[17:16] = 2'b00;
-  assign unused_scan     = scan_in[17:16];
+  // Chains 16 to 19 are stitched by the flow
+  assign scan_out[19:16] = 4'b0000;
+  assign unused_scan     = scan_in[19:16];
 
 endmodule

@@ -124,10 +124,10 @@ foreach net [$block getNets] {
 }
 result [expr {[llength $high] == 0}] supply_layers "no supply wire above $limit_supply ([llength [lsort -unique $high]] layers above)"
 
-# Reserved M7: stripes of routing blockage over a quarter of the width, no M7
-# straps, and no via landing on M7 inside a stripe
+# Reserved M7: even stripes of routing blockage over at least a quarter of
+# the M7 tracks across the die, no M7 straps, and no via landing on M7 inside
+# a stripe. A track is reserved when its centre line lies in a stripe.
 if {[llength [env_list RESERVED_M7]]} {
-  lassign $::env(RESERVED_M7) period width centre
   set stripes {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -135,11 +135,25 @@ if {[llength [env_list RESERVED_M7]]} {
       lappend stripes $box
     }
   }
-  set covered 0.0
-  foreach box $stripes {
-    set covered [expr {$covered + [microns $block [$box getDX]]}]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+  set reserved 0
+  foreach x $tracks {
+    foreach box $stripes {
+      if {$x >= [$box xMin] && $x <= [$box xMax]} {
+        incr reserved
+        break
+      }
+    }
   }
-  set share [expr {100.0 * $covered / [microns $block [$die dx]]}]
+  set share [expr {100.0 * $reserved / [llength $tracks]}]
+  set starts [lsort -integer [lmap box $stripes {$box xMin}]]
+  set widths [lsort -unique [lmap box $stripes {$box getDX}]]
+  set periods {}
+  for {set i 1} {$i < [llength $starts]} {incr i} {
+    lappend periods [expr {[lindex $starts $i] - [lindex $starts [expr {$i - 1}]]}]
+  }
+  set periods [lsort -unique $periods]
+  set even [expr {[llength $widths] <= 2 && [llength $periods] == 1}]
   set straps 0
   set landings 0
   foreach net [$block getNets] {
@@ -167,8 +181,9 @@ if {[llength [env_list RESERVED_M7]]} {
       }
     }
   }
-  result [expr {abs($share - 25.0) <= 1.0 && $straps == 0 && $landings == 0}] reserved_m7 \
-    [format "%d stripes cover %.1f%% of M7, %d M7 straps, %d via landings in the stripes" [llength $stripes] $share $straps $landings]
+  result [expr {$share >= 25.0 && $even && $straps == 0 && $landings == 0}] reserved_m7 \
+    [format "%d stripes hold %d of %d M7 tracks (%.2f%%), widths {%s} and periods {%s} dbu, %d M7 straps, %d via landings in the stripes" \
+      [llength $stripes] $reserved [llength $tracks] $share $widths $periods $straps $landings]
 }
 
 # Pins: sides, layers, the clock at the middle of the south edge

@@ -11,7 +11,7 @@ module four_state_tb;
   logic reg_ack;
   logic reg_err;
   logic [31:0] reg_rdata;
-  logic [17:0] scan_out;
+  logic [19:0] scan_out;
 
   // Every data input unknown; reg_req idles low and scan_en is low in function
   bwl_top dut (

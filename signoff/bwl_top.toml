@@ -6,7 +6,8 @@ synth = "build/flow/bwl_top/1_synth.v"
 odb = "build/flow/bwl_top/6_final.odb"
 gds = "build/flow/bwl_top/6_final.gds"
 
-# The channel partition, hardened once; its views come from its placed database
+# The channel partition, hardened once: the LEF and the Liberty of each corner
+# are written from its routed and extracted database (make views)
 [[macro]]
 name = "bwl_channel"
 lef = "build/flow/bwl_channel/bwl_channel.lef"
@@ -78,4 +79,4 @@ reason = "loaded one clk_dsp cycle before dsp_acknowledge rises and held until t
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flops for scan flops and stitches chains 16 and 17 and the partitions' chain ports after synthesis"
+reason = "the flow swaps the flops for scan flops and stitches chains 16 to 19 and the partitions' chain ports after synthesis"

@@ -68,8 +68,8 @@ module bwl_tb;
   logic reg_err;
   logic [31:0] reg_rdata;
   logic scan_en = 0;
-  logic [17:0] scan_in = '0;
-  logic [17:0] scan_out;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
 
   bwl_top dut (
     .clk_dsp(clk_dsp),

@@ -3,7 +3,7 @@
 module scan_tb;
 
 `ifdef TOP_LEVEL
-  localparam int CHAINS = 18;
+  localparam int CHAINS = 20;
 `else
   localparam int CHAINS = 4;
 `endif
