@@ -31,6 +31,12 @@ module bwl_tb;
   localparam int COEF_DECISION_CYCLES = 3 * CLK_REG_CYCLES;
   localparam int ALIGN_SHIFTS [4] = '{0, -16, -32, 12};
 
+  // A CONFIG write changes its shadow on the first clk_reg edge after the request rises, and a
+  // clk_reg reset clears the shadows on the third edge after the pin falls. One more clk_reg
+  // cycle covers the clk_dsp registers up to the partition.
+  localparam int CONFIG_TAKEN_CYCLES = 2 * CLK_REG_CYCLES;
+  localparam int SHADOW_RESET_CYCLES = 4 * CLK_REG_CYCLES;
+
   // Register map
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0001;
@@ -629,6 +635,17 @@ module bwl_tb;
     end
   endtask
 
+  // The holding register keeps its value across high-half writes, so a shape whose low halves are
+  // all equal is loaded with one low-half write and 32 high-half writes.
+  task automatic load_shape_shared_low(int channel, int slot);
+    foreach (shape_words[i])
+      if (shape_words[i][31:0] !== shape_words[0][31:0])
+        abort("bench: shape loaded with one low half has unequal low halves");
+    write_register(coef_address(channel, 32 * slot, 0), shape_words[0][31:0]);
+    for (int i = 0; i < 32; i++)
+      write_register(coef_address(channel, 32 * slot + i, 1), shape_words[i][63:32]);
+  endtask
+
   task automatic load_named_shape(int channel, int slot, string name);
     read_shape(name);
     load_shape(channel, slot, name.substr(0, 1) == "r0" ? 0 : 1);
@@ -766,25 +783,49 @@ module bwl_tb;
     $display("FIGURE workload_end_ns %0.1f", $realtime / 1ns);
   endtask
 
-  // rates 1 to 4, one per channel
+  // rates 1 to 3 on channels 0 to 2, then rate 4 on every channel
   task automatic run_rates();
+    longint reset_cycle;
     watchdog_limit = 200us;
     new_sources(STIMULUS_MIXED);
     start_up();
 
-    load_named_shape(3, 0, "r14_sharp");
-    set_config(3, 1, 4, 0);
-    apply_aligned(4'b1000);
-    load_named_shape(2, 1, "r14_gauss");
+    read_shape("r14_gauss");
+    load_shape_shared_low(2, 1);
     set_config(2, 1, 3, 1);
     apply_aligned(4'b0100);
-    load_named_shape(1, 0, "r14_sharp");
-    set_config(1, 1, 2, 0);
+    read_shape("r14_sharp");
+    load_shape(1, 3, 1);
+    set_config(1, 1, 2, 3);
     apply_aligned(4'b0010);
-    load_named_shape(0, 2, "r14_gauss");
+    read_shape("r14_gauss");
+    load_shape_shared_low(0, 2);
     set_config(0, 1, 1, 2);
     apply_aligned(4'b0001);
-    wait_filled(4'b1111, 100000);
+    read_shape("r14_sharp");
+    load_shape(3, 2, 1);
+    wait_filled(4'b0111, 40000);
+    wait_dsp(500);
+
+    // Rate 4 runs the last octave. A clk_reg reset while the starts wait for the wrap clears every
+    // CONFIG shadow, and the channels must still run on the settings of the APPLY. The APPLY is
+    // timed so that its restarts just miss a wrap.
+    set_config(0, 1, 4, 2);
+    set_config(1, 1, 4, 3);
+    set_config(2, 1, 4, 1);
+    set_config(3, 1, 4, 2);
+    apply_aligned(4'b1111, 240, 252);
+    #3.3ns;
+    reset_cycle = cycle;
+    rst_reg_n = 0;
+    wait_reg(2);
+    #4.4ns;
+    rst_reg_n = 1;
+    wait_filled(4'b1111, 70000);
+    for (int c = 0; c < 4; c++)
+      if (reset_cycle + SHADOW_RESET_CYCLES >= channel_check[c].start + RESTART_LAUNCH)
+        $display("note: channel %0d launched at cycle %0d, before the clk_reg reset at %0d had cleared CONFIG",
+                 c, channel_check[c].start + RESTART_LAUNCH, reset_cycle);
     wait_dsp(1500);
   endtask
 
@@ -1167,6 +1208,8 @@ module bwl_tb;
   task automatic run_reconfig();
     bit refused;
     logic [31:0] read_data;
+    longint config_request;
+    bit config_met;
     watchdog_limit = 150us;
     new_sources(STIMULUS_MIXED);
     start_up();
@@ -1196,9 +1239,26 @@ module bwl_tb;
     if (!refused)
       bench_log::fail("COEF write after a start was not refused");
 
-    // shape change on a running channel
-    set_config(0, 1, 0, 1);
-    apply_aligned(4'b0001);
+    // Shape change on a running channel. CONFIG 0 is rewritten with another rate and shape while
+    // the start waits for the wrap, and the channel must still run on the settings of the APPLY.
+    // The APPLY is timed so that its restart just misses a wrap. Where the crossing's delay lets
+    // the start meet that wrap before the write, another alignment is tried.
+    config_met = 0;
+    foreach (ALIGN_SHIFTS[attempt]) begin
+      if (!config_met) begin
+        set_config(0, 1, 0, 1);
+        apply_aligned(4'b0001, 240 + ALIGN_SHIFTS[attempt], 252 + ALIGN_SHIFTS[attempt]);
+        set_config(0, 1, 1, 0);
+        config_request = last_request_cycle;
+        wait_filled(4'b0001, 4000);
+        config_met = config_request + CONFIG_TAKEN_CYCLES < channel_check[0].start + RESTART_LAUNCH;
+        if (!config_met)
+          $display("CONFIG write at cycle %0d came after the launch at %0d, trying another alignment",
+                   config_request, channel_check[0].start + RESTART_LAUNCH);
+      end
+    end
+    if (!config_met)
+      $display("note: no CONFIG write met a pending start");
     wait_filled(4'b1011, 12000);
     set_config(2, 1, 0, 0);
     read_shape("r0_gauss");
