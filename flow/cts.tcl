@@ -64,8 +64,79 @@ puts "SRAMs off the tree: [llength $srams]"
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_max_diameter 15 -repair_clock_nets -dont_use_dummy_load
 
-# SRAMs back on the register tree
+# Leaf nets split by span. The tree builder reports clusters of 15 um but
+# made leaf nets of 30 registers spread over up to 133 um of a lane's rows;
+# routed on M2 to M4, the worst of them gave 77.6 ps of slew at the clock pins.
+# Each leaf net's registers are taken west to east into groups of at most
+# LEAF_SPAN um in x and LEAF_LOADS registers. The first group keeps the leaf
+# buffer, which moves to its centre; each other group gets a copy of it on the
+# same parent net, at its own centre.
+set leaf_span [um 20]
+set leaf_loads 30
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {$driver eq "NULL" || [llength $sinks] < 2} {
+    continue
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] && ([lindex $sink 1] - [lindex $group 0 1] > $leaf_span || [llength $group] >= $leaf_loads)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  if {[llength $groups] == 1} {
+    continue
+  }
+  incr split_nets
+  set parent [[$driver findITerm A] getNet]
+  set index 0
+  foreach group $groups {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      set buffer $driver
+    } else {
+      set name [$net getName]_split$index
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_[string range $name 7 end]]
+      set group_net [odb::dbNet_create $block $name]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $group_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr split_buffers
+    }
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "leaf nets split: $split_nets, buffers added: $split_buffers"
+
+# SRAMs back on the register tree
 foreach entry $srams {
   lassign $entry inst pins sinks
   set pin_box [[lindex $pins 0] getBBox]

@@ -49,7 +49,7 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_4_placed.odb
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; false)
 
 $(OUT)/5_route.stamp: $(OUT)/4_cts.stamp FORCE
-	@scripts/stamp $@ $< flow/route.tcl
+	@scripts/stamp $@ $< flow/route.tcl $(wildcard flow/$(DESIGN).route.tcl)
 
 $(OUT)/5_2_route.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
 	rm -f $(OUT)/5_3_eco.odb
@@ -101,3 +101,24 @@ flat-timing:
 	    TOP_SPEF=build/flow/bwl_top/6_final.spef CHANNEL_SPEF=build/flow/bwl_channel/6_final.spef \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl || exit 1; \
 	done; done
+
+# Hand-off views of the current level from its final database, in one folder
+# with a manifest: GDS, LEF abstract, Liberty of each mode and corner (one
+# session each), netlist, SPEF, the SDC of each mode and the rule report.
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+HANDOFF := build/handoff/$(DESIGN)
+.PHONY: handoff
+handoff: $(OUT)/6_final.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(OUT)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(OUT)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(OUT)/6_final.spef $(HANDOFF)/$(DESIGN).spef
+	for mode in func shift; do cp constraints/$(DESIGN).$$mode.sdc $(HANDOFF)/; done
+	HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_lef.tcl > $(LOGS)/8_handoff_lef.log 2>&1 || (tail -20 $(LOGS)/8_handoff_lef.log; false)
+	for mode in func shift; do for corner in SS TT FF; do \
+	  MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_liberty.tcl > $(LOGS)/8_handoff_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/8_handoff_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	rules=0; ODB=$(OUT)/6_final.odb openroad -no_init -no_splash -exit scripts/rule_report.tcl > $(HANDOFF)/$(DESIGN).rules.rpt 2>&1 || rules=1; \
+	  HANDOFF=$(HANDOFF) python3 scripts/handoff_list.py && \
+	  if [ $$rules = 1 ]; then tail -12 $(HANDOFF)/$(DESIGN).rules.rpt; echo "handoff: the rule report fails"; exit 1; fi

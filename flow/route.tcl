@@ -39,6 +39,104 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M5 0.25
 set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.05
 
+# Clock trunks on their layers by construction. The global router gives a
+# trunk net the clock layers, but in the channel it still laid 178 um of
+# trunk segments on M2 to M4 (10 nets), most where the extra iterations that
+# remove overflow ripped them up. Before detailed routing each such segment of
+# a trunk net moves to the clock layer of its direction, with a stack of via
+# guides at both ends. Trunk nets are those that the rule report counts:
+# reached from a clock port through buffers, inverters, delay cells and clock
+# gates, driving only such cells or the clock pins of hardened blocks.
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [string match clk* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set trunks {}
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock] || ![string match clk* [[$iterm getMTerm] getName]]} {
+        set trunk 0
+      }
+    }
+    if {$trunk} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+proc lift_trunk_guides {low high} {
+  set tech [ord::get_db_tech]
+  set low_level [[$tech findLayer $low] getRoutingLevel]
+  set high_level [[$tech findLayer $high] getRoutingLevel]
+  # The clock layer of each direction, the higher one where both serve
+  foreach level [list $low_level $high_level] {
+    set layer [$tech findRoutingLayer $level]
+    set target([$layer getDirection]) $layer
+  }
+  set moved 0
+  set length 0.0
+  set nets 0
+  foreach net [trunk_nets] {
+    set lifted 0
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set level [$layer getRoutingLevel]
+      if {$level >= $low_level || $level < 2} {
+        continue
+      }
+      set box [$guide getBox]
+      set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+      set long [expr {$horizontal ? [$box dx] : [$box dy]}]
+      set short [expr {$horizontal ? [$box dy] : [$box dx]}]
+      if {$long < 2 * $short} {
+        continue
+      }
+      set up $target([$layer getDirection])
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      if {$horizontal} {
+        set ends [list [list $x1 $y1 [expr {$x1 + $short}] $y2] [list [expr {$x2 - $short}] $y1 $x2 $y2]]
+      } else {
+        set ends [list [list $x1 $y1 $x2 [expr {$y1 + $short}]] [list $x1 [expr {$y2 - $short}] $x2 $y2]]
+      }
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $up $up [odb::new_Rect $x1 $y1 $x2 $y2] 0
+      foreach end $ends {
+        for {set at $level} {$at < [$up getRoutingLevel]} {incr at} {
+          odb::dbGuide_create $net [$tech findRoutingLayer $at] [$tech findRoutingLayer [expr {$at + 1}]] [odb::new_Rect {*}$end] 0
+        }
+      }
+      incr moved
+      set length [expr {$length + double($long) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+      set lifted 1
+    }
+    incr nets $lifted
+  }
+  puts [format "trunk guides lifted: %d segments, %.1f um, in %d nets" $moved $length $nets]
+}
+
 proc report_slack {stage} {
   foreach scene {slow fast} {
     set corner [sta::find_scene $scene]
@@ -47,6 +145,11 @@ proc report_slack {stage} {
       [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
       [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
   }
+}
+
+# Steps of the level's own before global routing
+if {$start eq "global" && [file exists $::env(FLOW_DIR)/$::env(DESIGN).route.tcl]} {
+  source $::env(FLOW_DIR)/$::env(DESIGN).route.tcl
 }
 
 if {$start eq "global"} {
@@ -64,7 +167,10 @@ if {$start eq "global"} {
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   detailed_placement
   check_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  # The incremental pass left overflow around the repair buffers of the
+  # channel, which a full global route of the repaired netlist clears
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repair.rpt
 
   estimate_parasitics -global_routing
   report_slack "repaired"
@@ -128,7 +234,8 @@ if {$start eq "eco"} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_eco.rpt
   estimate_parasitics -global_routing
 }
 
@@ -137,6 +244,8 @@ set slow_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 if {$slow_wns < -45} {
   error [format "slow-corner setup %.1f ps at global route: not routing in detail" $slow_wns]
 }
+
+lift_trunk_guides $trunk_layer $::env(MAX_ROUTING_LAYER)
 
 set_thread_count 8
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(OUT)/maze.log \

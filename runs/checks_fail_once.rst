@@ -33,6 +33,10 @@ strap_drop.tcl       top with the via stacks within 30 um of the  FAIL, 26.4 mV 
                      partition power given as 50 mW
 check_floorplan.tcl  placed top of the previous outline,          FAIL on aspect, width / height        PASS
 (aspect, channels)   440.208 x 179.820 um with 8.1 um channels    2.44805, exit 1
+check_floorplan.tcl  early top placement with two reserved M7      FAIL, periods {15360 5120} dbu,       PASS
+(reserved tracks)    stripes in the middle removed                 exit 1
+check_floorplan.tcl  early top placement with the four westmost    FAIL, 1,701 of 6,878 tracks           PASS
+(reserved tracks)    reserved M7 stripes removed                   (24.73%), exit 1
 ===================  ===========================================  ====================================  =========
 
 Scan shift

@@ -136,8 +136,9 @@ if {$routed == 0 && !$placed_only} {
 }
 
 if {!$placed_only} {
-  # Clock trunk: nets that drive only buffers, inverters and clock gates. Pieces
-  # under a micron are pin access and via landings, not trunk wire.
+  # Clock trunk: nets that drive only buffers, inverters, clock gates and the
+  # clock pins of hardened blocks. Pieces under a micron are pin access and via
+  # landings, not trunk wire.
   set allowed [expr {$top ? {M6 M7} : {M5 M6}}]
   set clock_nets {}
   set queue {}
@@ -163,7 +164,7 @@ if {!$placed_only} {
         if {[output_net $inst] ne "NULL"} {
           lappend queue [output_net $inst]
         }
-      } else {
+      } elseif {![[$inst getMaster] isBlock] || ![string match clk* [[$iterm getMTerm] getName]]} {
         set trunk 0
       }
     }
@@ -209,6 +210,19 @@ if {!$placed_only} {
       puts "FAIL: no reserved M7 stripes in the database"
       exit 1
     }
+    # Reserved share in tracks: a track is reserved when its centre line lies in a stripe
+    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+    set reserved 0
+    foreach x $tracks {
+      foreach stripe $stripes {
+        if {$x >= [lindex $stripe 0] && $x <= [lindex $stripe 2]} {
+          incr reserved
+          break
+        }
+      }
+    }
+    set share [expr {100.0 * $reserved / [llength $tracks]}]
+    row "reserved M7 tracks (%), $reserved of [llength $tracks] in [llength $stripes] stripes" [format %.2f $share] ">= 25" [expr {$share >= 25.0}]
     set keepout [list [expr {[$die xMax] - 25 * $dbu}] [expr {[$die yMax] - 25 * $dbu}] [$die xMax] [$die yMax]]
     set in_stripes 0
     set in_keepout 0
