@@ -184,3 +184,53 @@ Second set of cases
      - Two's complement in and out, gain 32 in both paths, saturation at
        every unit output.
      - ``saturation``, model self-test
+
+Review of the first layout
+--------------------------
+
+After the channel was routed and the top placed, the layout, the bench and
+the sizes were read again against the plan. These findings were settled
+before RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 32 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The top's clk_dsp flops formed one chain of 3,909, three times as
+       long as a partition chain, and it ended in the west strip far from
+       its port on the south edge.
+     - minor
+     - The top's clk_dsp flops form chains 16, 18 and 19 (about 1,318 flops
+       each) in upright bands that start and end near their ports on the
+       south edge. scan_in and scan_out have 20 bits.
+     - floorplan check (chain lengths and ends), ``scripts/scan_shift.sh``
+   * - L2
+     - Control mutants in the sequencer and the coefficient bridge
+       survived the bench (75% caught at the top).
+     - minor
+     - The ``rates`` run takes every channel to rate 4 and resets the
+       clk_reg side while the starts wait for the wrap, and ``reconfig``
+       rewrites CONFIG in the same window. The remaining survivors change no
+       port behaviour: clock-gate enables that only cost power, strobes into
+       slots that hold samples from before a restart, and two equivalent
+       mutants.
+     - ``mutants``: 29 of 30 and 17 of 20 control mutants at the top
+   * - L3
+     - The worst top paths at global route ran from the deskew cycle
+       registers through the sample shifter to the output register.
+     - minor
+     - To be settled from the routed top.
+     - top routing
+   * - L4
+     - The plan carried the requirements' cell estimates (28,000 and
+       12,000), which the first synthesis exceeded by 25% and 39%.
+     - minor
+     - The plan gives the measured counts and their reasons, and the
+       outlines are derived from them.
+     - first synthesis

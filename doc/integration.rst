@@ -9,27 +9,34 @@ interface description.
 Views
 -----
 
-``make DESIGN=bwl_top final gds views`` builds the hand-off views in
-``build/flow/bwl_top/``, after ``make DESIGN=bwl_channel final gds views``
-has built the partition's:
+``make DESIGN=bwl_top handoff`` collects the hand-off views of the final
+top in ``build/handoff/bwl_top/``, with a MANIFEST.txt that names the commit
+and the database they come from. ``make DESIGN=bwl_channel handoff`` does the
+same for the partition. None of these files is committed.
 
 ==================  ======================================================
 view                file
 ==================  ======================================================
-layout              6_final.gds, with the four partitions
+layout              bwl_top.gds, with the four partitions and filler cells
 abstract            bwl_top.lef
-timing models       bwl_top_SS.lib, bwl_top_TT.lib, bwl_top_FF.lib
-netlist             6_final.v, with bwl_channel as a block
-parasitics          6_final.spef
-constraints         constraints/bwl_top.func.sdc and bwl_top.shift.sdc
+timing models       bwl_top_func_SS.lib to bwl_top_shift_FF.lib (6 files)
+netlist             bwl_top.v, with bwl_channel as a block
+parasitics          bwl_top.spef
+constraints         bwl_top.func.sdc and bwl_top.shift.sdc
+rule report         bwl_top.rules.rpt
 ==================  ======================================================
 
-The fakeregfile and fakeram SRAMs have no layout in the kit, so the GDS
-holds them as empty cells named after their LEF. The top is not routed at
-this revision, so its views do not exist yet. The timing models are written
-from the functional constraints, one corner a session. A model for the
-shift mode and a check that the abstract shows the reserved stripes and the
-keep-out are still to be done.
+The abstract is written from the database, not by the tool's abstract
+writer. Its pins are the signal pins and the M9 straps (VDD and VSS). It
+obstructs M1 to M8 over the whole die, except the reserved M7 stripes and
+the north-east keep-out on M1 to M7, which are left open for the chip. It
+has no SYMMETRY line, so the block can only be placed as drawn.
+
+Each timing model is written from its mode's SDC without the driving cell,
+in a session of its own. The kit has one set of extraction rules, so one
+SPEF serves every corner. The fakeregfile and fakeram SRAMs have no layout
+in the kit, so the GDS holds them as empty cells named after their LEF, and
+their timing views are typical only.
 
 Placement and routing around the block
 --------------------------------------
@@ -85,3 +92,28 @@ scan_in, scan_out     both      20% of the period each way
 
 In scan shift both clocks run at 10 ns and the functional ports keep their
 budgets.
+
+Scan
+----
+
+The block has 20 scan chains, all stitched by the flow. scan_en is a plain
+input to every scan flop and clock gate and must be held low in function.
+Every chain inverts at each flop, since the kit's scan flop has only QN, so
+the tester must expect the pattern inverted after an odd number of flops.
+
+==========  =========  =========  ============================================
+chains      clock      flops      where
+==========  =========  =========  ============================================
+0 to 15     clk_dsp    1,325,     partition c holds chains 4c to 4c+3
+                       1,325,
+                       1,325 and
+                       1,323
+16, 18, 19  clk_dsp    1,318,     the top's clk_dsp flops, in upright bands
+                       1,318 and  that start and end near the south edge
+                       1,317
+17          clk_reg    155        the top's clk_reg flops
+==========  =========  =========  ============================================
+
+The first two stages of the three reset synchronizers keep their
+asynchronous reset and are on no chain. ``scripts/scan_shift.sh`` shifts
+patterns through every chain of the routed netlists of both levels.

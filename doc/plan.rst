@@ -72,7 +72,7 @@ rate  band       D     octaves  FIR cycles per sample     taps
 The FIR has three multiply-accumulate lanes (LANES = 3, a parameter of
 ``bwl_channel`` with 3 as its default). The plan allowed three or four and
 asked for the count nearer 28,000 cells a channel at the first synthesis,
-which gave 34,880 cells at three lanes and 38,889 at four (runs, first
+which gave 34,942 cells at three lanes and 38,993 at four (runs, first
 synthesis). A channel therefore has six SRAMs and the block 32.
 
 Stream indexing
@@ -1084,6 +1084,19 @@ output inside their own channel, and only each channel's 80-bit bypass
 crosses the block, in the channel just south of its partition (lane 0's in
 the south margin).
 
+Size
+~~~~
+
+The requirements estimated about 28,000 cells a channel and 12,000 at the
+top, 124,000 in all. The first full synthesis gave 34,942 cells a channel
+and 16,673 at the top (156,441 in all), and these measured counts replace
+the estimates. The outlines are sized from them. The channel is 25% larger
+mainly because of its 5,298 flops, every one a scan flop with a synchronous
+reset, since ASAP7's scan flops have none. The octave decimator and
+interpolator, which keep their sample windows in flops, hold 2,845 of them.
+The top is 39% larger, most of it in the four lanes' sample shifters (5,211
+cells) and deskew logic (3,030 cells).
+
 Partition
 ~~~~~~~~~
 
@@ -1147,7 +1160,7 @@ and up to M6. A register file draws about 11 mA in sign-off's power run,
 and with only the core straps over it one or two V4 cuts per pin carried
 all of it, which dropped 3.6% (runs, power grid). The top adds a mesh of M8
 straps (1.6 um wide, 10 um apart for each net) and M9 straps in VDD and VSS
-pairs (1.2 um wide, one pair every 10 um), with stacked vias from M9 down to
+pairs (1.2 um wide, one pair every 10.24 um), with stacked vias from M9 down to
 every partition M6 strap and to the top's own M5 straps. The M9 pairs are
 placed from the ends of the partition straps, so every strap has a via
 stack within 3.2 um of both its ends. M7 carries no straps.
@@ -1166,9 +1179,11 @@ Product rules
 ================  ==============================================================
 rule              how it is built
 ================  ==============================================================
-reserved M7       M7 routing blockages over the whole top in stripes of 1.25 um
-                  every 5 um, between the M9 pairs and the top's M5 straps so
-                  that no via lands on M7 inside a stripe
+reserved M7       M7 routing blockages over the whole top on the M7 track grid,
+                  in stripes of 21 tracks every 80 (1.344 um every 5.12 um):
+                  85 stripes hold 1,785 of the die's 6,879 tracks (25.9%).
+                  The top's M5 straps share the period and the M9 pairs have
+                  twice it, so no via lands on M7 inside a stripe
 keep-out          a placement blockage and routing blockages on M1 to M7 in the
                   north-east 25 x 25 um, with no rows and no supply below M8
 padding           one site on each side of every cell master with five or more
@@ -1290,8 +1305,8 @@ adc_data                                  clk_dsp              0 to 360 ps
 acq_data, acq_valid                       clk_dsp                           0 to 450 ps
 reg_req, reg_write, reg_addr, reg_wdata   clk_reg              0 to 8 ns
 reg_ack, reg_err, reg_rdata               clk_reg                           0 to 8 ns
-scan_in, scan_out of chains 0 to 16       clk_dsp              0 to 20%     0 to 20%
-scan_in, scan_out of chain 17             clk_reg              0 to 20%     0 to 20%
+scan ports of chains 0 to 16, 18 and 19   clk_dsp              0 to 20%     0 to 20%
+scan ports of chain 17                    clk_reg              0 to 20%     0 to 20%
 rst_dsp_n, rst_reg_n                      none                 909 ps
 ========================================  ===================  ===========  ===========
 

@@ -30,3 +30,30 @@ foreach port {clk_dsp clk_reg} {
 global_connect
 detailed_placement
 check_placement
+
+# Clock pin windows in the partitions' M6 blockage
+# A partition's clk_dsp pin is on M5 just inside its south edge, where the
+# top blocks M6, so the router's via up from the pin shorted with the
+# blockage (four shorts in the first full top route). The blockage gets a
+# window 3 um wide and 0.6 um high over each partition's clock pin. The
+# partition has no M6 shape within 0.9 um of its south edge there.
+foreach partition [instances_of bwl_channel] {
+  set pin [[$partition findITerm clk_dsp] getBBox]
+  set box [$partition getBBox]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  foreach obstruction [$block getObstructions] {
+    set outline [$obstruction getBBox]
+    if {[$outline getTechLayer] ne $m6 || [$outline xMin] != [$box xMin] || [$outline yMin] != [$box yMin]
+        || [$outline xMax] != [$box xMax] || [$outline yMax] != [$box yMax]} {
+      continue
+    }
+    odb::dbObstruction_destroy $obstruction
+    set x1 [expr {[$pin xMin] - [um 1.5]}]
+    set x2 [expr {[$pin xMax] + [um 1.5]}]
+    set y2 [expr {[$box yMin] + [um 0.6]}]
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] $x1 [$box yMax]
+    odb::dbObstruction_create $block $m6 $x2 [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $m6 $x1 $y2 $x2 [$box yMax]
+    puts "M6 window over [$partition getName]/clk_dsp"
+  }
+}

@@ -149,3 +149,43 @@ cell area. Each run has its record in this folder.
      -
      -
      - route_bwl_top_2.rst
+   * - channel route 3
+     - bwl_channel
+     - routed, hold ECO run
+     - +5.9
+     - 0
+     - -1.3
+     - 0
+     - 0
+     - 5,574
+     - route_bwl_channel_3.rst
+   * - channel route 3, ECO
+     - bwl_channel
+     - hold ECO (full reroute)
+     - +5.5
+     - 0
+     - -6.3
+     - 0
+     - 0
+     - 5,574
+     - route_bwl_channel_3.rst
+   * - channel sign-off 4
+     - bwl_channel
+     - sign-off, FAIL (ir; slack open)
+     - +5.3
+     - 0
+     - -6.3
+     -
+     - pass
+     - 5,574
+     - signoff_bwl_channel_4.rst
+   * - channel ECO trial 1
+     - bwl_channel
+     - local hold ECO on a copy
+     - +5.9
+     - 0
+     - +1.5
+     -
+     - 0
+     -
+     - eco_bwl_channel_1.rst
