@@ -1,6 +1,9 @@
 include = "signoff/bwl_top.limits.toml"
 design = "design.json"
 
+# The flat top with four partitions takes several times a partition's tool time
+patience = 3
+
 [files]
 synth = "build/flow/bwl_top/1_synth.v"
 odb = "build/flow/bwl_top/6_final.odb"
