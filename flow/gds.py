@@ -66,7 +66,8 @@ top = final.create_cell(design)
 top.copy_tree(layout.cell(design))
 
 # The kit's SRAMs have no layout, so they stay empty cells and sign-off takes
-# them as black boxes from their LEF
+# them as black boxes from their LEF. A block's GDS brings its own SRAMs.
+black_boxes += [cell.name for cell in final.each_cell() if (platform / "lef" / f"{cell.name}.lef").is_file()]
 errors = 0
 for cell in final.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
