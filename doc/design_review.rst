@@ -225,8 +225,10 @@ before RTL freeze.
      - The worst top paths at global route ran from the deskew cycle
        registers through the sample shifter to the output register.
      - minor
-     - To be settled from the routed top.
-     - top routing
+     - No change. After global route and repair the path had 38.9 ps to
+       spare, and the routed top has at least 76.1 ps on every setup path,
+       so replicated select registers are not needed.
+     - top routing run 5
    * - L4
      - The plan carried the requirements' cell estimates (28,000 and
        12,000), which the first synthesis exceeded by 25% and 39%.

@@ -57,22 +57,35 @@ Placement and routing around the block
 Power
 -----
 
-The block is fed from the chip's bump array, assumed at 40 um pitch with
-VDD and VSS alternating. Each bump is modelled as a pad footprint on the M9
-straps for the block's IR analysis. The IR limit of 3% per rail is shared as
-0.5% inside a partition and 2.5% from the bumps to the partition pins. A
-different bump map changes the top's figure and needs a new run. SRAM power
-in every figure is the assumed 1.5 mW per 1R1W macro and 2.0 mW per 128x64,
-so the IR figures are estimates.
+The block is fed through its M9 straps, 43 for each rail. Sign-off's IR
+analysis takes every strap as an ideal supply, so the chip's bump map is
+not modelled, and a real map will read a larger drop. The IR limit of 3%
+per rail is shared as 0.5% inside a partition and 2.5% from the M9 straps
+to the partition pins and the top's own cells. Top sign-off 1 reads 7.9%
+on VSS in the channels between partitions, which is open. SRAM power in
+every figure is the assumed 1.5 mW per 1R1W macro and 2.0 mW per 128x64, so
+the IR figures are estimates.
 
 Clocks and resets
 -----------------
 
 clk_dsp (1.1 GHz) and clk_reg (50 MHz) enter at the south edge and are
-asynchronous to each other. The timing models carry the block's clock
-insertion delay, so the chip clock tree must balance against it. Both
-resets are asynchronous active-low pins that are synchronized inside, and
-each domain can be reset alone.
+asynchronous to each other. Each clock port drives one BUFx12 placed beside
+it, which feeds the block's tree. The timing models carry the block's clock
+insertion delay, so the chip's clock tree must balance against it:
+
+=========  ==========================  ==========================
+clock      SS (min to max, rise)       FF (min to max, rise)
+=========  ==========================  ==========================
+clk_dsp    102 to 467 ps               64 to 301 ps
+clk_reg    108 to 127 ps               68 to 81 ps
+=========  ==========================  ==========================
+
+These figures are the clock-tree paths of the functional models of top
+routing run 5. Sign-off reads a mean clk_dsp arrival of 392 ps at SS at the
+top's own registers (top sign-off 1). Both resets are asynchronous
+active-low pins that are synchronized inside, and each domain can be reset
+alone.
 
 Port timing
 -----------
@@ -91,7 +104,20 @@ scan_in, scan_out     both      20% of the period each way
 ====================  ========  =================================
 
 In scan shift both clocks run at 10 ns and the functional ports keep their
-budgets.
+budgets. The models of both modes are in the hand-off folder, and both
+modes were timed at SS, TT and FF in top sign-off 1.
+
+What rests on estimates
+-----------------------
+
+* The SRAMs have typical timing views only. Every path through one is
+  derated by 10% on top of the 5% on-chip variation, and its figures are
+  estimates.
+* SRAM power is assumed at 1.5 mW per 1R1W register file and 2.0 mW per
+  128x64 SRAM, on top of the kit's Liberty power, so every power and IR
+  figure is an estimate.
+* The partitions' GDS holds the SRAMs as empty cells, so DRC and LVS take
+  them as their LEF.
 
 Scan
 ----

@@ -122,3 +122,8 @@ handoff: $(OUT)/6_final.gds
 	rules=0; ODB=$(OUT)/6_final.odb openroad -no_init -no_splash -exit scripts/rule_report.tcl > $(HANDOFF)/$(DESIGN).rules.rpt 2>&1 || rules=1; \
 	  HANDOFF=$(HANDOFF) python3 scripts/handoff_list.py && \
 	  if [ $$rules = 1 ]; then tail -12 $(HANDOFF)/$(DESIGN).rules.rpt; echo "handoff: the rule report fails"; exit 1; fi
+
+# Picture of the routed level (runs/ keeps a copy of each level's)
+.PHONY: picture
+picture: $(OUT)/6_final.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/routed_image.tcl > $(LOGS)/7_picture.log 2>&1 && test -s $(REPORTS)/routed.png || (tail -20 $(LOGS)/7_picture.log; false)

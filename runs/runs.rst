@@ -189,3 +189,63 @@ cell area. Each run has its record in this folder.
      - 0
      -
      - eco_bwl_channel_1.rst
+   * - top place 5
+     - bwl_top
+     - placed, from the placed abstract
+     - +87
+     - 0
+     -
+     -
+     -
+     -
+     - route_bwl_top_3.rst
+   * - top route 3
+     - bwl_top
+     - global route, channel views before ECO
+     - +11.0
+     - 0
+     - -8.5
+     - 0
+     -
+     -
+     - route_bwl_top_3.rst
+   * - top route 4
+     - bwl_top
+     - detailed route, stopped (4 shorts)
+     - +38.9
+     - 0
+     - +1.6
+     - 0
+     - 4
+     -
+     - route_bwl_top_3.rst
+   * - top route 5
+     - bwl_top
+     - routed, hold ECO, GDS
+     - +76.1
+     - 0
+     - -2.7
+     - 0
+     - 0
+     - 3,311
+     - route_bwl_top_3.rst
+   * - top sign-off 1
+     - bwl_top
+     - sign-off, FAIL (drc; ir, lvs, slack, clocks, electrical open)
+     - +76.1
+     - 0
+     - -2.7
+     -
+     - 77,732
+     - 3,311
+     - signoff_bwl_top_1.rst
+   * - own checks, routed
+     - both
+     - flat timing, rules, strap drop, scan shift
+     - +24.9 flat
+     - 0
+     - -6.8 flat
+     -
+     -
+     -
+     - own_checks_routed.rst

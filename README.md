@@ -9,48 +9,58 @@ memory, with a bypass and a deskew of up to 63 cycles plus 7 samples. The
 channel partition `bwl_channel` is hardened once and placed four times in
 the top `bwl_top`.
 
-![bwl_top](runs/bwl_top_placed.png)
+![bwl_top](runs/bwl_top_routed.png)
 
-**Status: not signed off.** Both levels are placed at full size, and the
-channel is routed to GDS. Its last sign-off run (channel sign-off 3) passes
-24 checks, the static drop among them, and misses clock-pin slew at one leaf
-net and hold by 3.9 ps before its hold ECO. The top is placed on its 2:1
-outline but not routed: its first route collapsed at global route, and the
-cause (the partition abstract blocked M7 over the column) is fixed in the
-flow and judged at global route only (top route 2). Every miss stands in
-`signoff/pending` with its figure. RTL freeze has not been declared.
+**Status: not signed off.** Both levels are routed to GDS at full size
+(channel routing run 3, top routing run 5), and both have a whole sign-off
+run on the databases that `make` built. Every miss stands in
+`signoff/pending` with its figure and run, and the records in `runs/` give
+the causes. The channel misses hold by 6.3 ps at FF and its static drop by
+0.12 points. The top misses DRC in its supply grid's via stacks, IR drop in
+the channels between the partitions, two LVS shorts, hold by 2.7 ps, slew on
+one clock pin and on about 40 signal pins. The product rules hold except for
+clock-trunk wire below its layers (85 um in the channel, 116 um at the top).
+
+**RTL freeze** is declared at commit cdca366, with the die outline of
+440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, given in its commit message and its run record.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in `runs/`).
-The channel's route 2 and sign-off run 3 used the flow of commit e112889,
-the top's placement 4 that of commit 7336b72. Placement figures use ideal
-clocks, and IR and power figures rest on the assumed SRAM power, so they are
-estimates.
+Figures are from the runs named in the last column (records in `runs/`). The
+channel's figures come from routing run 3 and sign-off run 4, the top's from
+routing run 5 and sign-off run 1, all made with the flow as of commit
+5f02858 (the channel's databases with that of 068d450, whose later changes
+touch only the top). Flat timing, the rule report, the strap drop and the
+scan shift ran on the same routed netlists and databases. IR and power
+figures rest on the assumed SRAM power, and every path through an SRAM uses
+its typical-only view, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp, setup at SS 0.63 V 100 C | 0.909 ns, 27 ps uncertainty | channel +23.1 ps routed; top +73.5 ps placed, +8.3 ps at global route | channel sign-off 3, top place 4, top route 2 |
-| clk_dsp, hold at FF | 8 ps uncertainty | channel -3.9 ps before its hold ECO (+6.1 ps after the ECO of route 1) | channel sign-off 3 and 2 |
-| clk_reg | 50 MHz, asynchronous | constrained, crossings listed and checked on the channel; top not routed | early sign-off |
-| throughput | 8 samples in and out per channel per cycle | 8.000 in every bench run | bench, `samples_per_cycle` |
+| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +5.3 ps, top +76.1 ps, flat +24.9 ps | channel sign-off 4, top sign-off 1, flat timing |
+| clk_dsp, hold at FF | 8 ps uncertainty | channel -6.3 ps, top -2.7 ps, flat -6.8 ps (open) | channel sign-off 4, top sign-off 1, flat timing |
+| scan shift at 100 MHz | both clocks | setup +6.66 ns channel, hold as in function | channel sign-off 4, top sign-off 1 |
+| throughput | 8 samples in and out per channel per cycle | 8 in every bench run | bench, `samples_per_cycle` |
 | limiter-off latency | at most 6 cycles | 5 cycles | bench, `bypass_latency_cycles` |
-| cells | about 28,000 a partition, 12,000 top, 124,000 in all | 34,942 a partition (37,431 placed), 16,673 top, 156,441 in all at synthesis | first synthesis, channel sign-off 3 |
-| SRAMs | 7 a partition, 8 top (36); 32 at three lanes | 6 a partition, 8 top, 32 | first synthesis |
-| MAC lanes | 4 planned, 3 to 4 accepted | 3 (nearer 28,000 cells) | first synthesis |
-| outline | twice as wide as tall | 440.208 x 220.050 um (2.0005) | top place 4 |
+| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 148,768 placed in all | first synthesis, top sign-off 1 |
+| SRAMs | 36 planned; 32 at three lanes | 6 a partition, 8 top, 32 | first synthesis |
+| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top routing run 5 |
 | partition utilization at start | 53% | 52.97% | channel place 1 |
-| channels between partitions | at most 12 um | 11.84 to 11.89 um | top place 4 |
-| layers | partition M1-M6, top M1-M7, M8/M9 power | channel routed on M2-M6; top placed | channel sign-off 3 |
-| SLVT share | at most 32% | channel 20.9%, top 0% | rule report |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | channel 0.39%, SRAMs at assumed power (estimate); top not run | channel sign-off 3 |
-| clock-pin slew | 60 ps at TT (sign-off) | channel 77.6 ps on 31 pins | channel sign-off 3 |
-| clock trunks below their layers | 0 | channel 376 um on M2 to M4 (route 1) | rule report |
-| padding violations | 0 | 0 at both levels placed, 0 on the routed channel | rule report |
-| reserved M7 tracks | 25% in even stripes | 24.7% | top place 4 |
-| keep-out 25 x 25 um | no cells, no wire below M8 | empty at placement | floorplan check |
-| FIR accumulator | 40-bit add and clear in one cycle | one cycle, channel timing met at setup | channel sign-off 3 |
-| coverage, mutants | 90% lines and branches; sign-off's bars | 99.1% and 98.6%; bars met | channel sign-off 3 |
+| channels between partitions | at most 12 um | 11.84 to 11.89 um | floorplan check |
+| layers | partition M1-M6, top M1-M7, M8/M9 power | as specified | routing check |
+| SLVT share | at most 32% | channel 21.2%, top 0% | rule report |
+| clock-pin slew | 60 ps at TT | channel 30.9 ps; top 73.3 ps on one pin (open) | channel sign-off 4, top sign-off 1 |
+| static IR drop | 0.5% partition, 2.5% top | channel 0.62% (open), top 7.9% (open); estimates | channel sign-off 4, top sign-off 1 |
+| DRC, LVS | no class beyond a stock block's | channel clean; top 77,732 markers in 9 rules and 2 shorts (open) | channel sign-off 4, top sign-off 1 |
+| clock trunks below their layers | 0 | channel 85.0 um, top 116.0 um (open) | rule report |
+| padding violations | 0 | 0 at both levels | rule report |
+| reserved M7 tracks | 25% in even stripes | 25.95% (1,785 of 6,878 tracks, 85 stripes) | rule report, floorplan check |
+| keep-out 25 x 25 um | no cells, no wire below M8 | 0 shapes, 0 cells | rule report, floorplan check |
+| scan chains | balanced, each ending near its port | 16 of 1,323 to 1,325 flops, 3 of 1,317 to 1,318, 1 of 155; every chain shifts | floorplan check, scan shift |
+| coverage, mutants | 90% lines and branches; sign-off's bars | 99.1% and 98.6%; 29 of 30 and 17 of 20 control mutants at the top | channel and top sign-off |
+| power | none given | 54.3 mW a channel, 293.8 mW in all (estimate) | channel sign-off 4, top sign-off 1 |
 
 ## Layout of the repository
 
@@ -71,9 +81,9 @@ estimates.
 ## Tools
 
 The flow needs Yosys (with read_slang), OpenROAD and OpenSTA, Verilator,
-Icarus Verilog, KLayout, Python 3 with NumPy and SciPy, the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's `signoff` command,
-which is the project's sign-off.
+Icarus Verilog, KLayout, ImageMagick (for the picture), Python 3 with NumPy
+and SciPy, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and
+the machine's `signoff` command, which is the project's sign-off.
 
 ## Commands
 
@@ -81,7 +91,10 @@ which is the project's sign-off.
 |---|---|
 | `.ci/run` | the test command: installs the Python packages and runs `make ci` |
 | `make ci` | sign-off of lock, design, bench, coverage and mutants; model self-test; channel through placement with the floorplan check; early sign-off of both levels |
-| `make top` | both levels through placement, the channel's views first |
+| `make top` | the channel to its routed views, then the top through placement |
+| `make DESIGN=bwl_top BLOCK_SOURCE=placed place` | the top placed from the channel's placed abstract, for an early look; its clock tree needs the routed views |
+| `make DESIGN=<level> handoff` | the level's hand-off views in `build/handoff/<level>/` with a manifest (fails while the rule report fails, after writing every file) |
+| `make DESIGN=<level> picture` | the routed level's picture in its reports folder; `runs/bwl_top_routed.png` is the top's, scaled to 800 pixels with ImageMagick's `convert -resize 800x` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make model` | filter figures, model self-test and the check that tests/cases is current |
 
