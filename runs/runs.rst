@@ -249,3 +249,13 @@ cell area. Each run has its record in this folder.
      -
      -
      - own_checks_routed.rst
+   * - hand-off 1
+     - both
+     - views and rule report
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_1.rst

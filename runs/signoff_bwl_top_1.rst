@@ -43,9 +43,13 @@ What the misses point at
   from M8 land. The grid needs its cut pitch and pad widths set for every
   cut layer it crosses.
 * IR. The worst cells stand in the 11.9 um channel between u_channel0 and
-  u_channel1, and drop 7 to 8% where the top's budget is 2.5%. The cause was
-  not analysed in full. The rows in the channels are only fed where the
-  top's M5 straps meet an M8 strap above the channel.
+  u_channel1, and drop 7 to 8% where the top's budget is 2.5%. A count of
+  the supply shapes there (x 150 to 180 um) finds M5 and M6 straps joined
+  to each other and to the followpins, but no via up to M8 or M9. No VSS
+  M8 strap crosses that channel, and the VDD strap at y 65.2 um gets no
+  stack from M5, so the channel's rows are fed along M2 and M6 from the
+  strips at both ends. The grid needs a connection from M9 down to M6 in
+  each channel.
 * LVS. Both shorts join a supply to signal nets on M4 where the database
   holds no metal, east of the partitions near the deskew register files.
   Their cause was not analysed.
