@@ -5,7 +5,7 @@ CI := build/ci
 SIGNOFF := signoff run
 LEVELS := bwl_channel bwl_top
 
-.PHONY: ci ci-function ci-channel ci-top model four-state scan-sim strap-drop
+.PHONY: ci ci-function ci-channel ci-top model four-state four-state-netlist scan-sim strap-drop
 
 # Landing check, about 20 minutes with make -j4: function, the channel through
 # placement, and the early sign-off of both levels (the top on its synthesized netlist)
@@ -31,6 +31,10 @@ model:
 
 four-state:
 	scripts/four_state.sh
+
+# The same on the routed netlists of both levels, after scan-sim has written them
+four-state-netlist:
+	scripts/four_state.sh netlist
 
 scan-sim:
 	scripts/scan_shift.sh
@@ -88,7 +92,7 @@ signoff:
 	$(SIGNOFF) signoff/bwl_channel.toml --out build/signoff/bwl_channel
 	$(MAKE) --no-print-directory DESIGN=bwl_top place check final gds
 	$(SIGNOFF) signoff/bwl_top.toml --out build/signoff/bwl_top
-	$(MAKE) --no-print-directory scan-sim four-state strap-drop rules flat-timing
+	$(MAKE) --no-print-directory scan-sim four-state four-state-netlist strap-drop rules flat-timing
 
 rules:
 	for level in $(LEVELS); do \

@@ -19,6 +19,8 @@ four_state.sh        acquisition_output loads the shifted word    FAIL, acq_data
                      instead of 0 when it is not valid            is low in 488 channel cycles, exit 1
 four_state.sh        register_port resets reg_err from reg_write  FAIL, reg_err unknown in all 4,509     PASS
                                                                   cycles, exit 1
+four_state.sh        routed top netlist with the driver of        FAIL, an unknown control output in    PASS
+(netlist)            acq_valid[0] moved to an undeclared net      all 4,509 cycles, exit 1
 rule_report.tcl      placed partition, one SDFH pushed against    FAIL on padding (1) and SLVT share    PASS
 (placement rules)    its west neighbour, every second LVT or RVT  (61.4%), exit 1
                      cell swapped to SLVT

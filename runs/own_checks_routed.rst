@@ -65,6 +65,13 @@ partition's M6 straps between the top's via stacks at 0.597 mV (0.085%,
 limit 0.5%), PASS. ``scripts/scan_shift.sh`` traced all 20 chains of the
 routed top with its four partitions (4,108 flops at the top, 5,298 in each
 partition) and shifted patterns through every chain in Verilator with 0
-errors, PASS. The four-state run (``scripts/four_state.sh``) is a run on
-the RTL and passed with the 20-bit scan ports. It was not run on the final
-netlists.
+errors, PASS.
+
+``scripts/four_state.sh`` passed on the RTL with the 20-bit scan ports, and
+its new netlist mode (``make four-state-netlist``) passed on the routed
+netlists of both levels that the scan shift wrote, with the same cell
+models, in Icarus in 2.1 minutes::
+
+  4509 clk_dsp cycles checked, 4387 with acq_valid high
+  0 with an unknown control output, 0 channel cycles with acq_data not 0 while acq_valid is low
+  PASS: four-state reset

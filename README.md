@@ -96,6 +96,7 @@ the machine's `signoff` command, which is the project's sign-off.
 | `make DESIGN=<level> handoff` | the level's hand-off views in `build/handoff/<level>/` with a manifest (fails while the rule report fails, after writing every file) |
 | `make DESIGN=<level> picture` | the routed level's picture in its reports folder; `runs/bwl_top_routed.png` is the top's, scaled to 800 pixels with ImageMagick's `convert -resize 800x` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make four-state-netlist` | the four-state reset run on the routed netlists of both levels, after `make scan-sim` |
 | `make model` | filter figures, model self-test and the check that tests/cases is current |
 
 `build/` should be a link to a folder outside the checkout (for example
