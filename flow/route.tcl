@@ -185,7 +185,7 @@ if {$start eq "global"} {
 }
 
 # Hold ECO: new buffers are placed around the fixed routed cells, and the
-# nets they split are routed again
+# nets near them are routed again
 if {$start eq "eco"} {
   foreach scene {slow fast} {
     read_spef -corner $scene $spef
@@ -224,18 +224,47 @@ if {$start eq "eco"} {
   dict for {name status} $before {
     [[ord::get_db_block] findInst $name] setPlacementStatus $status
   }
-  # Routing only the split nets stopped twice in the second pass with
-  # DRT-1231 on a pin that no change touched, so every signal wire goes and
-  # the router starts again from the guides
-  puts "eco: [llength $nets] nets split"
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  # Only the nets of the new cells and of every cell within 2 um of one lose
+  # their wires, so the rest keeps the parasitics that the repair was
+  # computed with. A full reroute here moved other paths (channel routing
+  # run 3: -1.3 ps became -6.3 ps), and this local form met hold at +1.5 ps
+  # with 0 DRC on a copy of that database (channel ECO trial 1). The reach
+  # covers the pin access of padded neighbours, whose loss stopped an
+  # earlier local ECO with DRT-1231.
+  set block [ord::get_db_block]
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  set touched {}
+  foreach name $added {
+    set box [[$block findInst $name] getBBox]
+    set x1 [expr {[$box xMin] - $reach}]
+    set y1 [expr {[$box yMin] - $reach}]
+    set x2 [expr {[$box xMax] + $reach}]
+    set y2 [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
     }
   }
-  global_route -end_incremental -allow_congestion
-  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_eco.rpt
+  set removed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: [llength $added] new cells, [llength $nets] nets split, $removed wires removed"
+  # The incremental pass can end with overflow around the new cells, which
+  # the detailed router then resolves; the trial's pass had none
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
   estimate_parasitics -global_routing
 }
 
@@ -245,7 +274,10 @@ if {$slow_wns < -45} {
   error [format "slow-corner setup %.1f ps at global route: not routing in detail" $slow_wns]
 }
 
-lift_trunk_guides $trunk_layer $::env(MAX_ROUTING_LAYER)
+# The ECO keeps the trunks' wires, and reroutes only what it touched
+if {$start ne "eco"} {
+  lift_trunk_guides $trunk_layer $::env(MAX_ROUTING_LAYER)
+}
 
 set_thread_count 8
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(OUT)/maze.log \

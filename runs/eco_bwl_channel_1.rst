@@ -38,7 +38,19 @@ DRC                         0                0                 0
 
 No DRT-1231 came up. The 2 um reach removed about a seventh of the wires and
 took about as long as the full reroute, so a smaller reach is worth trying.
-The trial was not put into the flow for this release. The channel's views
-would change, and the top would have to be routed again from them, for
-which there was no time. The databases of this release were built with the
-full-reroute ECO, and the channel's hold miss stays open.
+The databases that sign-off judged in this round (channel sign-off 4, top
+sign-off 1) were built with the full-reroute ECO, and both hold misses stay
+open.
+
+Into the flow
+-------------
+
+After those sign-off runs, the ECO stage of ``flow/route.tcl`` took the
+trial's local form. It skips the trunk-guide lift, which the trial did not
+run, and it ends the incremental global route with overflow allowed: a
+mechanics run of the new stage on another copy of the database stopped
+with GRT-0116 there, with 11 hold buffers, 84 new cells and 5,474 wires
+removed. With overflow allowed the same run went on into detailed routing.
+That run read a SPEF from after the trial's ECO, so its repair and slack
+mean nothing. The next ``make`` rebuilds both levels from global routing
+with this stage.

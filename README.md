@@ -33,7 +33,9 @@ channel's figures come from routing run 3 and sign-off run 4, the top's from
 routing run 5 and sign-off run 1, all made with the flow as of commit
 5f02858 (the channel's databases with that of 068d450, whose later changes
 touch only the top). Flat timing, the rule report, the strap drop and the
-scan shift ran on the same routed netlists and databases. IR and power
+scan shift ran on the same routed netlists and databases. A later commit
+gives the hold ECO stage its local form (runs/eco_bwl_channel_1.rst), so
+the next `make` rebuilds both levels from global routing. IR and power
 figures rest on the assumed SRAM power, and every path through an SRAM uses
 its typical-only view, so those figures are estimates.
 
