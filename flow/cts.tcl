@@ -67,17 +67,20 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 # Leaf nets split by span. The tree builder reports clusters of 15 um but
 # made leaf nets of 30 registers spread over up to 133 um of a lane's rows;
 # routed on M2 to M4, the worst of them gave 77.6 ps of slew at the clock pins.
-# Each leaf net's registers are taken west to east into groups of at most
-# LEAF_SPAN um in x and LEAF_LOADS registers. The first group keeps the leaf
-# buffer, which moves to its centre; each other group gets a copy of it on the
-# same parent net, at its own centre.
+# Each leaf net's registers are taken into square tiles of LEAF_SPAN um, west
+# to east and south to north, and a tile of more than LEAF_LOADS registers is
+# cut by count. The first group keeps the leaf buffer, which moves to its
+# centre; each other group gets a copy of it on the same parent net, at its
+# own centre. The tree builder names leaf nets clknet_leaf_* or
+# clknet_*__leaf_*, and a tall one in the top's east strip (51 x 32 um) gave
+# 73.3 ps when only the west-to-east span was bounded.
 set leaf_span [um 20]
 set leaf_loads 30
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set split_nets 0
 set split_buffers 0
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
+  if {![string match clknet_*leaf_* [$net getName]]} {
     continue
   }
   set driver NULL
@@ -93,17 +96,20 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || [llength $sinks] < 2} {
     continue
   }
-  set sinks [lsort -integer -index 1 $sinks]
-  set groups {}
-  set group {}
+  set x0 [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+  set y0 [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 2}]]
+  set tiles [dict create]
   foreach sink $sinks {
-    if {[llength $group] && ([lindex $sink 1] - [lindex $group 0 1] > $leaf_span || [llength $group] >= $leaf_loads)} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $sink
+    set key [list [expr {([lindex $sink 1] - $x0) / $leaf_span}] [expr {([lindex $sink 2] - $y0) / $leaf_span}]]
+    dict lappend tiles $key $sink
   }
-  lappend groups $group
+  set groups {}
+  foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $tiles]]] {
+    set members [lsort -integer -index 1 [dict get $tiles $key]]
+    for {set first 0} {$first < [llength $members]} {incr first $leaf_loads} {
+      lappend groups [lrange $members $first [expr {$first + $leaf_loads - 1}]]
+    }
+  }
   if {[llength $groups] == 1} {
     continue
   }

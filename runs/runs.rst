@@ -259,3 +259,13 @@ cell area. Each run has its record in this folder.
      -
      -
      - handoff_1.rst
+   * - top tree trial
+     - bwl_top
+     - clock tree on a copy, leaf tiles
+     - +90.9
+     - 0
+     - +4.4
+     -
+     -
+     -
+     - cts_leaf_tiles.rst
