@@ -83,9 +83,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # reaches the mesh from the crossing M5 straps instead
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 
-# Partitions: their M6 straps meet the M9 straps
+# Partitions: their M6 straps meet the M9 straps. The cut pitch suits V8,
+# the widest-spaced cut of the stack (V8 spacing failed at 0.078 in top
+# sign-off 1).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bwl_channel -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply pins run along M4 and meet the M5 straps above them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}

@@ -80,3 +80,17 @@ DRC markers judged                   77,732
 
 Power counts each partition at the 54.3 mW of its own run, and the SRAMs
 at the assumed power, so it is an estimate.
+
+After the run
+-------------
+
+Two grid fixes were tried on a copy of the top's scan-swapped database,
+through the power grid stage only (build/route_diag/pdn_test). Joining the
+core grid's M6 straps to M9 stopped pdngen::
+
+  [WARNING PDN-0178] Remaining channel (0.5400, 60.3090) - (439.6680, 71.7810) on M6 for nets: VDD, VSS
+  [ERROR PDN-0179] Unable to repair all channels.
+
+so that change was taken back, and the IR miss stays open. A cut pitch of
+0.114 um for the partitions' M6-to-M9 stacks, the pitch that V8 needs, went
+through pdngen and is in the flow. It has not been through DRC.
