@@ -33,11 +33,13 @@ channel's figures come from routing run 3 and sign-off run 4, the top's from
 routing run 5 and sign-off run 1, all made with the flow as of commit
 5f02858 (the channel's databases with that of 068d450, whose later changes
 touch only the top). Flat timing, the rule report, the strap drop and the
-scan shift ran on the same routed netlists and databases. A later commit
-gives the hold ECO stage its local form (runs/eco_bwl_channel_1.rst), so
-the next `make` rebuilds both levels from global routing. IR and power
-figures rest on the assumed SRAM power, and every path through an SRAM uses
-its typical-only view, so those figures are estimates.
+scan shift ran on the same routed netlists and databases. Later commits give
+the hold ECO stage its local form (runs/eco_bwl_channel_1.rst), put every
+clock leaf net in 20 um tiles (runs/cts_leaf_tiles.rst) and set the
+partitions' M6-to-M9 stacks at the cut pitch of V8, so the next `make`
+rebuilds the channel from its clock tree and the top from its power grid. IR
+and power figures rest on the assumed SRAM power, and every path through an
+SRAM uses its typical-only view, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
