@@ -61,8 +61,11 @@ puts "SRAMs off the tree: [llength $srams]"
 # Clusters of at most 15 um keep a leaf net on one side of an SRAM. Larger
 # ones put registers on both sides of lane 0's register file, and their net
 # crossed the macro on M2 and M3 with 102 ps of slew.
+# Levels are balanced across branches: without it the registers' latencies
+# spread over 69 ps at placement, and with it over 49 ps.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_max_diameter 15 -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 20 -balance_levels \
+  -repair_clock_nets -dont_use_dummy_load
 
 # Leaf nets split by span. The tree builder reports clusters of 15 um but
 # made leaf nets of 30 registers spread over up to 133 um of a lane's rows;
@@ -141,6 +144,54 @@ foreach net [$block getNets] {
   }
 }
 puts "leaf nets split: $split_nets, buffers added: $split_buffers"
+
+proc is_buffer {inst} {
+  expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+# Upper tree levels clear of the macros
+# Two level-3 buffers stood on the end of a row that an SRAM's halo cuts,
+# which is fed along M2 from one side only, and dropped 0.62% on VSS. A
+# buffer that drives other buffers moves 3 um clear of any macro's halo.
+set halo [um $::env(MACRO_HALO)]
+set clearance [um 3]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set drives_buffer 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+      set drives_buffer 1
+    }
+  }
+  if {!$drives_buffer} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macro_boxes {
+    lassign $macro x1 y1 x2 y2
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2} {
+      continue
+    }
+    if {[$box xMin] >= $x2 && [$box xMin] < $x2 + $clearance} {
+      $inst setLocation [expr {$x2 + $clearance}] [$box yMin]
+      incr cleared
+    } elseif {[$box xMax] <= $x1 && [$box xMax] > $x1 - $clearance} {
+      $inst setLocation [expr {$x1 - $clearance - ([$box xMax] - [$box xMin])}] [$box yMin]
+      incr cleared
+    }
+  }
+}
+puts "upper clock buffers moved clear of the macros: $cleared"
 
 # SRAMs back on the register tree
 foreach entry $srams {

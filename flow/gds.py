@@ -57,8 +57,27 @@ top_index = layout.cell(design).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+# A block's GDS can hold a via of the same name with other enclosures, and
+# reading it would add them to this level's via cell, so ours are renamed.
+# The partition's VIA45_1_2_58_58 once gave the top's supply vias an M4 pad
+# that reached the next signal track, which sign-off found as two shorts.
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{design}_{cell.name}"
+
+
+def shapes(cell):
+    return sorted((layer, str(shape)) for layer in layout.layer_indexes() for shape in cell.shapes(layer).each())
+
+
+vias = {cell.name: shapes(cell) for cell in layout.each_cell() if "VIA_" in cell.name}
 for path in layouts:
     layout.read(str(path))
+
+# Vias as the DEF draws them
+changed = [name for name, drawn in vias.items() if shapes(layout.cell(name)) != drawn]
+if changed:
+    sys.exit(f"gds: a block's GDS adds shapes to the via cells {' '.join(changed)}")
 
 final = db.Layout()
 final.dbu = layout.dbu

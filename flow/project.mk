@@ -69,7 +69,10 @@ $(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_2_route.odb
 	  $(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish_eco.log 2>&1 || { tail -20 $(LOGS)/6_finish_eco.log; exit 1; }; \
 	fi
 
-$(OUT)/6_final.gds: $(OUT)/6_final.odb
+$(OUT)/6_gds.stamp: $(OUT)/6_final.stamp FORCE
+	@scripts/stamp $@ $< flow/gds.py $(foreach b,$(BLOCKS),$(BLOCK_VIEWS)/$(b)/6_final.gds)
+
+$(OUT)/6_final.gds: $(OUT)/6_gds.stamp | $(OUT)/6_final.odb
 	$(PYTHON_EXE) flow/gds.py $(DESIGN) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; false)
 
 $(OUT)/views.stamp: $(OUT)/6_final.stamp FORCE
