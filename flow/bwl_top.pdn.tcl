@@ -1,94 +1,108 @@
-# Own lower grid (followpins, M5 and M6 straps), a mesh of M8 and M9 above
-# everything, and stacked vias from M9 down to the M6 straps of every partition.
-# M7 carries no straps, and every via landing on it sits outside the reserved
-# stripes: the M5 straps share the stripes' period, in the middle of each gap,
-# and the M9 pairs have twice the period and fill every other gap.
 set block [ord::get_db_block]
 set core_x [microns [[$block getCoreArea] xMin]]
 
-# M9 in VDD and VSS pairs every 10 um, placed from the partition's M6 straps so
-# that both ends of every strap have a pair within a few um. A strap end beyond
-# the last via stack otherwise carries its whole tail current along M6.
-set m9_width 1.2
-set m9_spacing 1.0
-set m9_pitch 10.24
-set pair [expr {2 * $m9_width + $m9_spacing}]
-set strap_west {}
-set strap_east {}
-foreach iterm [[lindex [instances_of bwl_channel] 0] getITerms] {
-  if {[[$iterm getMTerm] getName] ni {VDD VSS}} {
-    continue
-  }
-  foreach geometry [$iterm getGeometries] {
-    lassign $geometry layer box
-    if {[$layer getName] eq "M6"} {
-      lappend strap_west [microns [$box xMin]]
-      lappend strap_east [microns [$box xMax]]
-    }
-  }
-}
-set strap_west [tcl::mathfunc::max {*}$strap_west]
-set strap_east [tcl::mathfunc::min {*}$strap_east]
-set spare [expr {$strap_east - $strap_west - $pair}]
-set first [expr {$strap_west + ($spare - floor($spare / $m9_pitch) * $m9_pitch) / 2}]
-set m9_offset [expr {fmod($first + $m9_width / 2 - $core_x, $m9_pitch)}]
-puts [format "M9 pairs from x %.3f, strap ends %.3f and %.3f" $first $strap_west $strap_east]
-
-# No pair may cover a reserved M7 stripe, since its via stacks land on M7.
-# The M5 pairs stand in the middle of the gaps between the stripes.
+# Supply pairs on M5 and M9 in every gap between the reserved M7 stripes, so
+# every via stack that lands on M7 falls between the stripes. The M9 straps
+# are 0.6 um wide, since a stack down to M6 leaves an M7 pad as wide as its
+# M9 strap and the deck allows 0.64 um on M7.
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.12
-set m5_offset 1.3
-if {[llength [env_list RESERVED_M7]]} {
-  lassign $::env(RESERVED_M7) period_tracks width_tracks first_track
-  set xs [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
-  set pitch [microns [expr {[lindex $xs 1] - [lindex $xs 0]}]]
-  set period [expr {$period_tracks * $pitch}]
-  set width [expr {$width_tracks * $pitch}]
-  set start [expr {[microns [lindex $xs $first_track]] - $pitch / 2}]
-  if {abs($m9_pitch - 2 * $period) > 1e-6 || abs($m5_pitch - $period) > 1e-6} {
-    error "the M5 and M9 pitches do not follow the reserved stripes' period of $period um"
-  }
-  set stripe [expr {fmod($start - $first, $period)}]
-  if {$stripe < 0} {
-    set stripe [expr {$stripe + $period}]
-  }
-  if {$stripe < $pair || $stripe + $width > $period} {
-    error [format "M9 pair of %.2f um from x %.3f meets the reserved M7 stripes" $pair $first]
-  }
-  set gap [expr {$period - $width}]
-  set m5_pair [expr {2 * $m5_width + $m5_spacing}]
-  set m5_offset [expr {fmod($start + $width + ($gap - $m5_pair) / 2 + $m5_width / 2 - $core_x, $period)}]
-  if {$m5_offset < 0} {
-    set m5_offset [expr {$m5_offset + $period}]
-  }
-  puts [format "reserved stripes of %.3f um every %.3f um from x %.3f, M9 pair %.3f um after a stripe's start, M5 offset %.3f" \
-    $width $period $start $stripe $m5_offset]
+set m9_width 0.6
+set m9_spacing 1.0
+lassign $::env(RESERVED_M7) period_tracks width_tracks first_track
+set xs [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+set pitch [microns [expr {[lindex $xs 1] - [lindex $xs 0]}]]
+set period [expr {$period_tracks * $pitch}]
+set gap [expr {$period - $width_tracks * $pitch}]
+set gap_centre [expr {[microns [lindex $xs $first_track]] - $pitch / 2 + $width_tracks * $pitch + $gap / 2}]
+
+proc pair_offset {centre width spacing period core_x} {
+  set offset [expr {fmod($centre - ($width + $spacing) / 2 - $core_x, $period)}]
+  expr {$offset < 0 ? $offset + $period : $offset}
 }
+set m5_offset [pair_offset $gap_centre $m5_width $m5_spacing $period $core_x]
+set m9_offset [pair_offset $gap_centre $m9_width $m9_spacing $period $core_x]
+if {2 * $m9_width + $m9_spacing > $gap} {
+  error "M9 pair wider than the $gap um gap between the reserved M7 stripes"
+}
+puts [format "reserved stripes every %.3f um, gap %.3f um centred at x %.3f, M5 offset %.3f, M9 offset %.3f" \
+  $period $gap $gap_centre $m5_offset $m9_offset]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $period -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 0.5
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $period -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
-
-# pdngen takes M8 over M6 for a channel it can't repair, so the lower grid
-# reaches the mesh from the crossing M5 straps instead
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: their M6 straps meet the M9 straps. The cut pitch suits V8,
-# the widest-spaced cut of the stack (V8 spacing failed at 0.078 in top
-# sign-off 1).
+# the widest-spaced cut of the stack.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bwl_channel -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply pins run along M4 and meet the M5 straps above them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Every region around the partitions must reach M9 on both nets: the three
+# channels between them, the margins above and below the column, and the
+# west and east strips. Each region is taken from the partitions' outlines,
+# and one with no stack of either net stops the stage.
+proc check_grid {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes [lsort -integer -index 1 [lmap inst [instances_of bwl_channel] {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  set west [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set east [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set regions [list \
+    [list "west strip" [$core xMin] [$core yMin] $west [$core yMax]] \
+    [list "east strip" $east [$core yMin] [$core xMax] [$core yMax]] \
+    [list "south margin" $west [$core yMin] $east [lindex $boxes 0 1]] \
+    [list "north margin" $west [lindex $boxes end 3] $east [$core yMax]]]
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    lappend regions [list "channel $index" $west [lindex $boxes [expr {$index - 1}] 3] $east [lindex $boxes $index 1]]
+  }
+  set failed 0
+  foreach region $regions {
+    lassign $region name x1 y1 x2 y2
+    set counts {}
+    foreach net_name {VDD VSS} {
+      set count 0
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia]} {
+            continue
+          }
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
+          }
+          if {[[$via getTopLayer] getName] ne "M9"} {
+            continue
+          }
+          set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+          set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+          if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            incr count
+          }
+        }
+      }
+      lappend counts $net_name $count
+      if {$count == 0} {
+        incr failed
+      }
+    }
+    puts [format "grid: %s (%.1f x %.1f um): M9 vias %s" $name [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]] $counts]
+  }
+  if {$failed} {
+    error "grid: $failed region and net pairs without a via up to M9"
+  }
+}
+trace add execution pdngen leave {apply {args check_grid}}

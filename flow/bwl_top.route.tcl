@@ -32,11 +32,12 @@ detailed_placement
 check_placement
 
 # Clock pin windows in the partitions' M6 blockage
-# A partition's clk_dsp pin is on M5 just inside its south edge, where the
-# top blocks M6, so the router's via up from the pin shorted with the
-# blockage (four shorts in the first full top route). The blockage gets a
-# window 3 um wide and 0.6 um high over each partition's clock pin. The
-# partition has no M6 shape within 0.9 um of its south edge there.
+# A partition's clk_dsp pin is on M6 just inside its south edge, where the
+# top blocks M6, so the router could reach it neither on M6 nor by a via
+# from M7 (an M5 pin there gave four shorts with the blockage in the first
+# full top route). The blockage gets a window 3 um wide and 0.6 um high over
+# each partition's clock pin. The partition has no other M6 shape within
+# 0.9 um of its south edge there.
 foreach partition [instances_of bwl_channel] {
   set pin [[$partition findITerm clk_dsp] getBBox]
   set box [$partition getBBox]

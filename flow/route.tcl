@@ -172,6 +172,16 @@ if {$start eq "global"} {
   global_route -end_incremental -allow_congestion
   global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repair.rpt
 
+  # Slew and load once more, on the parasitics of that full route. It moves
+  # wires that repair_design had met (top: 43 pins up to 391 ps at sign-off),
+  # so a second round mends them and an incremental pass routes only the nets
+  # that it changed.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_final.rpt
+
   estimate_parasitics -global_routing
   report_slack "repaired"
   foreach scene {slow fast} {
