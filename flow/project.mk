@@ -89,13 +89,19 @@ gds: $(OUT)/6_final.gds
 views: $(OUT)/views.done
 
 # Every level from its RTL to GDS, then the sign-off command and the project's own checks.
-# The partition goes first, since the top reads its routed views.
+# The partition goes first, since the top reads its routed views. A verdict
+# other than PASS or OPEN, or a failing own check, does not stop the later
+# steps: the target fails at the end and names them.
 signoff:
+	mkdir -p build/signoff && rm -f build/signoff/failed
 	$(MAKE) --no-print-directory DESIGN=bwl_channel place check final gds views
-	$(SIGNOFF) signoff/bwl_channel.toml --out build/signoff/bwl_channel
+	$(SIGNOFF) signoff/bwl_channel.toml --out build/signoff/bwl_channel || echo "sign-off of bwl_channel" >> build/signoff/failed
 	$(MAKE) --no-print-directory DESIGN=bwl_top place check final gds
-	$(SIGNOFF) signoff/bwl_top.toml --out build/signoff/bwl_top
-	$(MAKE) --no-print-directory scan-sim four-state four-state-netlist strap-drop rules flat-timing
+	$(SIGNOFF) signoff/bwl_top.toml --out build/signoff/bwl_top || echo "sign-off of bwl_top" >> build/signoff/failed
+	for check in scan-sim four-state four-state-netlist strap-drop rules flat-timing; do \
+	  $(MAKE) --no-print-directory $$check || echo "make $$check" >> build/signoff/failed; \
+	done
+	@if [ -s build/signoff/failed ]; then echo "make signoff: failed:"; cat build/signoff/failed; exit 1; fi
 
 rules:
 	for level in $(LEVELS); do \
