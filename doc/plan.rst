@@ -1158,12 +1158,20 @@ M6 straps at 5.4 um, and its M6 straps are its supply pins. Each SRAM has
 its own M5 straps, a pair every 0.72 um, joined down to its M4 supply pins
 and up to M6. A register file draws about 11 mA in sign-off's power run,
 and with only the core straps over it one or two V4 cuts per pin carried
-all of it, which dropped 3.6% (runs, power grid). The top adds a mesh of M8
-straps (1.6 um wide, 10 um apart for each net) and M9 straps in VDD and VSS
-pairs (1.2 um wide, one pair every 10.24 um), with stacked vias from M9 down to
-every partition M6 strap and to the top's own M5 straps. The M9 pairs are
-placed from the ends of the partition straps, so every strap has a via
-stack within 3.2 um of both its ends. M7 carries no straps.
+all of it, which dropped 3.6% (runs, power grid).
+
+The top has its own followpins, M5 straps and M6 straps like a partition,
+and M9 straps in VDD and VSS pairs, 0.6 um wide with 1.0 um between them,
+one pair in every gap between the reserved M7 stripes (5.12 um). Each M9
+strap has a stacked via down to every M6 strap that it crosses, the top's
+own and the partitions', so every partition strap is fed every 5.12 um and
+every channel, margin and strip reaches M9 on both nets. The pdn stage
+counts those stacks in each region, which it finds from the partitions'
+outlines, and stops if one has none. M7 and M8 carry only the stacks' pads.
+The deck allows at most 0.64 um of width on M6 and M7, and a pad is as wide
+as the strap above it, so no M9 strap is wider than that and no stack
+starts from M8. V8 needs 57 nm between cuts, so the stacks have a cut pitch
+of 0.114 um.
 
 The IR limit of 3% per rail is shared as 0.5% inside a partition and 2.5%
 from the bumps to the partition pins and the top's own cells. Neither
@@ -1182,8 +1190,8 @@ rule              how it is built
 reserved M7       M7 routing blockages over the whole top on the M7 track grid,
                   in stripes of 21 tracks every 80 (1.344 um every 5.12 um):
                   85 stripes hold 1,785 of the die's 6,879 tracks (25.9%).
-                  The top's M5 straps share the period and the M9 pairs have
-                  twice it, so no via lands on M7 inside a stripe
+                  The top's M5 and M9 pairs share the period and stand in
+                  the gaps, so no via lands on M7 inside a stripe
 keep-out          a placement blockage and routing blockages on M1 to M7 in the
                   north-east 25 x 25 um, with no rows and no supply below M8
 padding           one site on each side of every cell master with five or more
