@@ -89,14 +89,16 @@ gds: $(OUT)/6_final.gds
 views: $(OUT)/views.done
 
 # Every level from its RTL to GDS, then the sign-off command and the project's own checks.
-# The partition goes first, since the top reads its routed views. A verdict
+# The partition goes first, since the top reads its routed views, and its
+# sign-off runs while the top is built. A verdict
 # other than PASS or OPEN, or a failing own check, does not stop the later
 # steps: the target fails at the end and names them.
 signoff:
 	mkdir -p build/signoff && rm -f build/signoff/failed
 	$(MAKE) --no-print-directory DESIGN=bwl_channel place check final gds views
-	$(SIGNOFF) signoff/bwl_channel.toml --out build/signoff/bwl_channel || echo "sign-off of bwl_channel" >> build/signoff/failed
-	$(MAKE) --no-print-directory DESIGN=bwl_top place check final gds
+	( $(SIGNOFF) signoff/bwl_channel.toml --out build/signoff/bwl_channel > build/signoff/bwl_channel.log 2>&1 \
+	  || echo "sign-off of bwl_channel" >> build/signoff/failed ) & \
+	$(MAKE) --no-print-directory DESIGN=bwl_top place check final gds; status=$$?; wait; tail -3 build/signoff/bwl_channel.log; exit $$status
 	$(SIGNOFF) signoff/bwl_top.toml --out build/signoff/bwl_top || echo "sign-off of bwl_top" >> build/signoff/failed
 	for check in scan-sim four-state four-state-netlist strap-drop rules flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || echo "make $$check" >> build/signoff/failed; \
