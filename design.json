@@ -71,7 +71,8 @@
       "+test=reset_reg",
       "+test=reconfig",
       "+test=phase",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

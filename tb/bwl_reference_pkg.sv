@@ -454,6 +454,11 @@ package bwl_reference_pkg;
     bit fall_seen;
     int fall_to_rise [$];
 
+    // clk_dsp releases, and bypass rises exactly where a release put them
+    int releases;
+    int release_rises;
+    bit release_epoch;
+
     // figures
     int highest;
     int lowest;
@@ -480,6 +485,9 @@ package bwl_reference_pkg;
       rise_earliest = 0;
       rise_latest = 0;
       fall_seen = 0;
+      releases = 0;
+      release_rises = 0;
+      release_epoch = 0;
       foreach (adc_history[i])
         adc_history[i] = '0;
     endfunction
@@ -548,6 +556,8 @@ package bwl_reference_pkg;
       if (in_reset) begin
         in_reset = 0;
         release_cycle = cycle;
+        releases++;
+        release_epoch = 1;
         settings = decode_settings(0);
         enter_bypass(cycle + first_capture + bypass_latency, cycle + first_capture + bypass_latency);
         fall_seen = 0;
@@ -596,6 +606,7 @@ package bwl_reference_pkg;
     function void switch_epoch();
       longint shift_extra;
       switched = 1;
+      release_epoch = 0;
       if (risen) begin
         fall_cycle = cycle;
         fall_seen = 1;
@@ -633,6 +644,8 @@ package bwl_reference_pkg;
         if (!missing_reported && (cycle < rise_earliest || cycle > rise_latest))
           bench_log::fail($sformatf("%s: acq_valid rose outside cycles %0d to %0d (%s)", label(), rise_earliest,
                                     rise_latest, describe(settings)));
+        if (release_epoch && cycle == rise_earliest)
+          release_rises++;
         if (fall_seen)
           fall_to_rise.push_back(int'(cycle - fall_cycle) - settings.deskew_cycles - shift_cycle(settings));
         risen = 1;

@@ -376,6 +376,7 @@ module bwl_tb;
 
   // One process serves every access, so the four-phase code exists once.
   bit host_request = 0;
+  realtime host_request_delay = 0;
   bit host_write;
   logic [15:0] host_address;
   logic [31:0] host_data;
@@ -440,14 +441,17 @@ module bwl_tb;
       if (++waited > REGISTER_TIMEOUT)
         abort("reg_ack stays high after the previous request fell");
     end while (reg_ack !== 1'b0);
+    if (host_request_delay > 0)
+      #(host_request_delay);
     reg_req <= 1'b1;
     last_request_cycle = cycle;
     falls = dsp_reset_falls;
     reset_seen = !rst_dsp_n;
     accesses++;
 
-    // an APPLY carries the shadows of its request
-    if (write && address == ADDRESS_APPLY)
+    // An APPLY carries the shadows of its request. One that a reset must refuse is kept from the
+    // channel checkers, so that executing it anyway shows as a valid fall without APPLY.
+    if (write && address == ADDRESS_APPLY && !host_refused_by_reset)
       for (int c = 0; c < 4; c++) begin
         carried[c] = config_shadow[c];
         if (data[c]) begin
@@ -724,6 +728,15 @@ module bwl_tb;
     $finish;
   endfunction
 
+  // clk_reg edges, to place a reset release and the accesses after it
+  realtime reg_edge_time = 0;
+  longint reg_edges = 0;
+
+  always @(posedge clk_reg) begin
+    reg_edge_time = $realtime;
+    reg_edges++;
+  end
+
   // Watchdog
   realtime watchdog_limit = 2ms;
 
@@ -751,6 +764,7 @@ module bwl_tb;
       "reconfig": run_reconfig();
       "phase": run_phase();
       "saturation": run_saturation();
+      "reset_sweep": run_reset_sweep();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     finish();
@@ -1330,6 +1344,169 @@ module bwl_tb;
     for (int c = 0; c < 4; c++)
       if (c != 1 && (channel_check[c].highest != 32767 || channel_check[c].lowest != -32768))
         bench_log::fail($sformatf("channel %0d did not reach both rails", c));
+  endtask
+
+  // clk_dsp reset alone, swept over the phase counter in mid-traffic
+  int sweep_resets = 0;
+  longint release_edges;
+
+  // first pin cycle at or after earliest that lies phase cycles after a launch slot
+  function automatic longint phase_cycle(longint earliest, int phase);
+    longint offset;
+    offset = longint'(phase) - (earliest - channel_check[0].release_cycle - RESTART_GRID - RESTART_LAUNCH);
+    offset = offset % 256;
+    if (offset < 0)
+      offset += 256;
+    return earliest + offset;
+  endfunction
+
+  // The pin falls just after the edge of pin cycle fall and is seen low at width edges. A release
+  // within 1 ns of a clk_reg edge is moved on by a cycle, so that the register port leaves its view
+  // of the reset on the fourth clk_reg edge after the release.
+  task automatic pulse_dsp_reset(longint fall, int width, realtime fall_delay, realtime rise_delay);
+    if (cycle >= fall)
+      abort($sformatf("bench: reset placed at cycle %0d, already past", fall));
+    wait (cycle >= fall);
+    #(fall_delay);
+    rst_dsp_n = 0;
+    wait (cycle >= fall + width);
+    #(rise_delay);
+    while ($realtime - reg_edge_time < 1ns || $realtime - reg_edge_time > 19ns) begin
+      @(posedge clk_dsp);
+      #(rise_delay);
+    end
+    rst_dsp_n = 1;
+    release_edges = reg_edges;
+    sweep_resets++;
+  endtask
+
+  // Waits until an access started next is first seen at clk_reg edge number after the release.
+  // The host raises its request half a clk_reg cycle after an edge in this run, because a request
+  // raised in the time step of an edge races with the port's sampling of it.
+  task automatic await_reg_edge(int number);
+    if (reg_edges >= release_edges + number - 1)
+      abort($sformatf("bench: clk_reg edge %0d after the release already passed", number));
+    if (number > 2) begin
+      wait (reg_edges >= release_edges + number - 2);
+      #1ns;
+    end
+  endtask
+
+  // One reset in the traffic that the last APPLY started, then the first access after it and
+  // the APPLY that starts the traffic again. The reset falls once the APPLY has been answered and
+  // its launch has passed, at the given phase. The register port sees the clk_dsp reset up to the
+  // fourth clk_reg edge after the release, so a clk_dsp access first seen at the second or fourth
+  // edge must be refused, and one first seen at the fifth is served.
+  task automatic sweep_step(int index, int phase, logic [3:0] mask, logic [3:0] filled = 4'b0000);
+    localparam int WIDTHS [7] = '{1, 2, 3, 5, 8, 13, 30};
+    localparam int COEF_WORDS [4] = '{32, 64, 32, 0};
+    longint earliest;
+    int channel;
+    bit refused;
+    logic [31:0] read_data;
+
+    if (filled != 0)
+      wait_filled(filled, 4000);
+    earliest = phase_cycle(last_request_cycle + 120, 0);
+    if (earliest < last_acknowledge_cycle + 70)
+      earliest = last_acknowledge_cycle + 70;
+    if (earliest < cycle + 2)
+      earliest = cycle + 2;
+    pulse_dsp_reset(phase_cycle(earliest, phase), WIDTHS[index % 7], (0.1 + 0.1 * (index % 7)) * 1ns,
+                    (0.15 + 0.15 * (index % 5)) * 1ns);
+
+    // first access, seen at edge 2, 4 or 5
+    channel = (index / 8) % 4;
+    case (index % 8)
+      0: access(0, applied_address(channel), '0, refused, read_data, 1);
+      1: begin
+        await_reg_edge(5);
+        access(1, ADDRESS_APPLY, 32'(mask), refused, read_data);
+      end
+      2: access(0, config_address(channel), '0, refused, read_data);
+      3: begin
+        await_reg_edge(4);
+        access(0, ADDRESS_STATUS, '0, refused, read_data, 1);
+      end
+      4: begin
+        await_reg_edge(5);
+        access(0, coef_address(channel, COEF_WORDS[channel] + index % 16, index % 2), '0, refused, read_data);
+      end
+      5: access(1, ADDRESS_APPLY, 32'(mask), refused, read_data, 1);
+      6: begin
+        await_reg_edge(5);
+        access(0, applied_address(channel), '0, refused, read_data);
+      end
+      default: begin
+        await_reg_edge(4);
+        access(1, ADDRESS_APPLY, 32'(mask), refused, read_data, 1);
+      end
+    endcase
+
+    // traffic again, once the port is out of its view of the reset
+    if (index % 8 != 1) begin
+      if (reg_edges < release_edges + 3)
+        await_reg_edge(5);
+      apply(mask);
+    end
+  endtask
+
+  task automatic run_reset_sweep();
+    localparam int FILLED_PHASES [5] = '{13, 100, 171, 222, 250};
+    watchdog_limit = 400us;
+    host_request_delay = 10ns;
+    new_sources(STIMULUS_MIXED);
+    start_up();
+
+    read_shape("r0_sharp");
+    load_shape(0, 0, 0);
+    read_shape("r0_gauss");
+    load_shape(1, 0, 0);
+    load_shape(3, 0, 0);
+    read_shape("r14_gauss");
+    load_shape_shared_low(0, 1);
+    load_shape_shared_low(2, 1);
+    read_shape("r14_sharp");
+    load_shape(1, 2, 1);
+
+    // rates 4, 3 and 2 beside a deskewed bypass, over the whole turn of the phase counter
+    set_config(0, 1, 4, 1);
+    set_config(1, 1, 3, 2);
+    set_config(2, 1, 2, 1);
+    set_config(3, 0, 0, 0, 9, 3);
+    apply(4'b1111);
+    for (int i = 0; i < 256; i++)
+      sweep_step(i, i, 4'b1111);
+
+    // rates 0 and 1, a deskewed limiter and the widest deskew in bypass
+    set_config(0, 1, 0, 0);
+    set_config(1, 1, 1, 2);
+    set_config(2, 0, 0, 0, 63, 7);
+    set_config(3, 1, 0, 0, 4, 2);
+    apply(4'b1111);
+    for (int i = 0; i < 32; i++)
+      sweep_step(256 + i, i, 4'b1111);
+
+    // resets while the rate-0 outputs are valid
+    set_config(2, 1, 2, 1);
+    apply(4'b1111);
+    foreach (FILLED_PHASES[i])
+      sweep_step(288 + i, FILLED_PHASES[i], 4'b1111, 4'b1001);
+
+    // rates 0, 1 and 2 through their fill after the last reset
+    wait_filled(4'b1111, 20000);
+    wait_dsp(500);
+    for (int c = 0; c < 4; c++) begin
+      read_register(config_address(c));
+      read_register(applied_address(c));
+    end
+    read_register(ADDRESS_STATUS);
+
+    $display("%0d clk_dsp resets", sweep_resets);
+    for (int c = 0; c < 4; c++)
+      if (channel_check[c].releases != sweep_resets + 1 || channel_check[c].release_rises != sweep_resets + 1)
+        bench_log::fail($sformatf("channel %0d: %0d releases seen and %0d bypass rises after them, expected %0d",
+                                  c, channel_check[c].releases, channel_check[c].release_rises, sweep_resets + 1));
   endtask
 
 endmodule
