@@ -5,7 +5,7 @@ CI := build/ci
 SIGNOFF := signoff run
 LEVELS := bwl_channel bwl_top
 
-.PHONY: ci ci-function ci-channel ci-top model four-state four-state-netlist scan-sim strap-drop
+.PHONY: ci ci-function ci-channel ci-top model four-state four-state-netlist scan-sim strap-drop placed-ir placed-ir-run
 
 # Landing check, about 20 minutes with make -j4: function, the channel through
 # placement, and the early sign-off of both levels (the top on its synthesized netlist)
@@ -41,6 +41,15 @@ scan-sim:
 
 strap-drop:
 	openroad -no_init -no_splash -exit scripts/strap_drop.tcl
+
+# Static drop of the top before routing, from the placed channel's abstract
+placed-ir:
+	$(MAKE) --no-print-directory DESIGN=bwl_channel place abstract
+	$(MAKE) --no-print-directory DESIGN=bwl_top BLOCK_SOURCE=placed place
+	$(MAKE) --no-print-directory DESIGN=bwl_top BLOCK_SOURCE=placed placed-ir-run
+
+placed-ir-run:
+	$(OPENROAD) scripts/placed_ir.tcl 2>&1 | tee $(REPORTS)/placed_ir.txt | grep -E '^(placed drop|Error)'
 
 # Clock tree, routing, finishing, GDS and views of the current level.
 # The hold ECO runs only when the finished database misses hold at a corner.

@@ -175,14 +175,31 @@ if {!$placed_only} {
   set low 0.0
   set low_layers {}
   set low_nets {}
+  # A low piece that reaches a pin of its net is counted as pin access, any
+  # other as wire between cells
+  set low_kinds [dict create "pin access" 0.0 "between cells" 0.0]
   foreach net $clock_nets {
     set net_low 0.0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lappend pins [lindex $geometry 1]
+      }
+    }
     foreach shape [wire_shapes $net] {
       lassign $shape layer box is_via
       set length [microns [expr {max([$box dx], [$box dy])}]]
       if {!$is_via && $layer ni $allowed && $length >= 1.0} {
         set net_low [expr {$net_low + $length}]
         dict incr low_layers $layer
+        set kind "between cells"
+        foreach pin $pins {
+          if {[$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin] && [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin]} {
+            set kind "pin access"
+            break
+          }
+        }
+        dict set low_kinds $kind [expr {[dict get $low_kinds $kind] + $length}]
       }
     }
     if {$net_low > 0} {
@@ -193,6 +210,8 @@ if {!$placed_only} {
   row "clock trunk wire below [join $allowed /] (um), [llength $clock_nets] nets" [format %.1f $low] 0 [expr {$low == 0.0}]
   if {$low > 0} {
     puts "trunk pieces by layer: $low_layers"
+    puts [format "trunk pieces by kind: pin access %.1f um, between cells %.1f um" \
+      [dict get $low_kinds "pin access"] [dict get $low_kinds "between cells"]]
     puts "[llength $low_nets] trunk nets, longest: [lrange [lsort -real -decreasing -index 1 $low_nets] 0 4]"
   }
 
