@@ -236,3 +236,89 @@ before RTL freeze.
      - The plan gives the measured counts and their reasons, and the
        outlines are derived from them.
      - first synthesis
+
+Review of the routed levels
+---------------------------
+
+After both levels were routed and signed off once, the sign-off misses were
+read against the layout and the scripts. Each finding below was settled at
+its cause, and its run records give the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 32 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The top grid broke the deck's 0.64 um width on M6 and M7 (M6.W.2,
+       M7.W.2): a stack from a 1.2 um M9 or a 1.6 um M8 strap leaves pads
+       as wide as that strap.
+     - serious
+     - M9 straps of 0.6 um, no M8 straps and no stack from M8, V8 at a
+       cut pitch of 0.114 um. The grid is judged by DRC at its own stage.
+     - runs/pdn_bwl_top_2.rst (grid-stage DRC)
+   * - P2
+     - The channels between the partitions had no via from M5 or M6 up to
+       M8 or M9, and dropped 7.9%.
+     - serious
+     - The top's M6 straps meet every M9 strap, and the pdn stage counts
+       the stacks in each region found from the partitions' outlines.
+     - runs/pdn_bwl_top_2.rst, ``make placed-ir``
+   * - P3
+     - Two supply-to-signal shorts on M4 near the deskew register files,
+       where the database holds no metal.
+     - serious
+     - The GDS merge joined the channel's and the top's via cells of one
+       name. flow/gds.py renames the level's via cells and fails if a
+       block adds shapes to them.
+     - runs/lvs_bwl_top_1.rst
+   * - P4
+     - Hold at FF in both levels after a hold ECO that rerouted the whole
+       level, and clock skew of 77 ps in the channel after the leaf split.
+     - serious
+     - The hold ECO reroutes only the nets near its new cells. The tree is
+       built with balanced levels, which brought the registers' latency
+       spread after the split from 96 to 77 ps at placement.
+     - the flow's ECO stage; runs/cts_balance_1.rst
+   * - P5
+     - Clock-trunk wire below its layers in both levels, partly into the
+       partition's clock pin on M5.
+     - minor
+     - The partition's clock pin is on M6. The rule report splits the
+       remaining pieces into pin access and wire between cells.
+     - rule report
+   * - P6
+     - Signal slew over 320 ps on about 40 top pins after the full global
+       route that follows repair.
+     - serious
+     - A second repair_design on that route's parasitics, with an
+       incremental route of the nets it changes.
+     - top sign-off
+   * - P7
+     - One top clock pin at 73.3 ps on a leaf net of 51 x 32 um.
+     - serious
+     - Leaf nets split in 20 um tiles.
+     - top sign-off, runs/cts_leaf_tiles.rst
+   * - P8
+     - Channel VSS drop 0.62% at two trunk buffers on a row end cut by an
+       SRAM halo.
+     - serious
+     - Buffers that drive buffers move 3 um clear of a macro's halo.
+     - channel sign-off
+   * - P9
+     - Four top mutants survived, judged unobservable by reading only.
+     - minor
+     - Survivor 1 is proved equivalent at the partition. The bench gained
+       reset_sweep, 293 clk_dsp resets in mid-traffic, which the other
+       three still pass: they change partition words only while out_valid
+       is low, which the top shows as zeros.
+     - runs/mutants_round2.rst, ``formal/launch_proof.sh``
+   * - P10
+     - ``make signoff`` had never run as one command from an empty build.
+     - minor
+     - It now runs every step and fails at the end with what failed.
+     - the release run

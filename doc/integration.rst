@@ -51,13 +51,15 @@ Placement and routing around the block
   as M7 obstructions everywhere except in the stripes.
 * The north-east 25 x 25 um is kept out for the chip's temperature and
   process monitor. It has no cells and no wire below M8.
-* M8 and M9 are the block's supply mesh. Chip routing must not use them
-  over the block.
+* M8 and M9 are reserved for supply. The block's M9 straps are its supply
+  pins, and M8 holds only the pads of their via stacks. Chip routing must
+  not use either layer over the block.
 
 Power
 -----
 
-The block is fed through its M9 straps, 43 for each rail. Sign-off's IR
+The block is fed through its M9 straps, 86 for each rail, 0.6 um wide, in
+VDD and VSS pairs every 5.12 um. Sign-off's IR
 analysis takes every strap as an ideal supply, so the chip's bump map is
 not modelled, and a real map will read a larger drop. The IR limit of 3%
 per rail is shared as 0.5% inside a partition and 2.5% from the M9 straps

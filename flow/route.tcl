@@ -263,6 +263,20 @@ if {$start eq "eco"} {
       }
     }
   }
+  # Pins that the router found without an access point in an earlier try
+  # (DRT-1231), which make passes back: their cells' nets lose their wires too
+  foreach name [lsearch -all -inline -not [split [env_list ECO_FREE] " "] {}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
   set removed 0
   dict for {name net} $touched {
     set wire [$net getWire]
