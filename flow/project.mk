@@ -74,16 +74,20 @@ $(OUT)/6_final.stamp: $(OUT)/5_route.stamp FORCE
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_2_route.odb
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; false)
 	if grep -q 'hold wns -' $(LOGS)/6_finish.log; then \
-	  export ECO_FREE=; \
+	  routed=0; \
 	  for attempt in 1 2 3; do \
-	    START=eco $(OPENROAD) flow/route.tcl > $(LOGS)/5_3_eco.log 2>&1 && break; \
+	    if START=eco $(OPENROAD) flow/route.tcl > $(LOGS)/5_3_eco.log 2>&1; then routed=1; break; fi; \
 	    cp $(LOGS)/5_3_eco.log $(LOGS)/5_3_eco_$$attempt.log; \
 	    free=$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' $(LOGS)/5_3_eco.log); \
-	    if [ -z "$$free" ] || [ $$attempt = 3 ]; then tail -20 $(LOGS)/5_3_eco.log; exit 1; fi; \
-	    echo "eco: again, with the wires of $$free removed"; \
-	    ECO_FREE="$$ECO_FREE $$free"; \
+	    if [ -z "$$free" ]; then tail -20 $(LOGS)/5_3_eco.log; exit 1; fi; \
+	    echo "eco: try $$attempt stopped at a pin of $$free without access"; \
+	    export ECO_FREE="$$ECO_FREE $$free"; \
 	  done; \
-	  $(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish_eco.log 2>&1 || { tail -20 $(LOGS)/6_finish_eco.log; exit 1; }; \
+	  if [ $$routed = 1 ]; then \
+	    $(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish_eco.log 2>&1 || { tail -20 $(LOGS)/6_finish_eco.log; exit 1; }; \
+	  else \
+	    echo "eco: not routed in 3 tries; the final database is the routed one without the hold ECO" | tee $(LOGS)/5_3_eco_failed.txt; \
+	  fi; \
 	fi
 
 $(OUT)/6_gds.stamp: $(OUT)/6_final.stamp FORCE

@@ -243,8 +243,19 @@ if {$start eq "eco"} {
   # earlier local ECO with DRT-1231.
   set block [ord::get_db_block]
   set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  # Cells whose pins the router found without an access point in an earlier
+  # try (DRT-1231), which make passes back: the nets of every cell within
+  # reach of them lose their wires too, since wires of other nets over such
+  # a pin had closed its access.
+  set centres $added
+  foreach name [lsearch -all -inline -not [split [env_list ECO_FREE] " "] {}] {
+    if {[$block findInst $name] eq "NULL"} {
+      error "eco: no instance $name"
+    }
+    lappend centres $name
+  }
   set touched {}
-  foreach name $added {
+  foreach name $centres {
     set box [[$block findInst $name] getBBox]
     set x1 [expr {[$box xMin] - $reach}]
     set y1 [expr {[$box yMin] - $reach}]
@@ -260,20 +271,6 @@ if {$start eq "eco"} {
         if {$net ne "NULL" && ![$net isSpecial]} {
           dict set touched [$net getName] $net
         }
-      }
-    }
-  }
-  # Pins that the router found without an access point in an earlier try
-  # (DRT-1231), which make passes back: their cells' nets lose their wires too
-  foreach name [lsearch -all -inline -not [split [env_list ECO_FREE] " "] {}] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: no instance $name"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
       }
     }
   }

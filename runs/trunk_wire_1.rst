@@ -1,0 +1,44 @@
+Clock-trunk wire below its layers
+=================================
+
+The product rule allows no clock-trunk wire below the trunk layers (M5 and
+M6 in the partition, M6 and M7 at the top). The rule report counts every
+piece of 1 um or more on a lower layer, in nets that drive only buffers,
+inverters, clock gates and the clock pins of hardened blocks. Since the
+leaf split, such nets include each parent of the split leaf buffers.
+
+Attempts
+--------
+
+=============================================  ===========  ==========================
+attempt                                        channel      where
+=============================================  ===========  ==========================
+none (routing run 2)                           235.6 um     channel routing run 2
+1. trunk guides lifted to the clock layers     77.3 um      channel routing run 3
+   before detailed routing                     (85.0 after
+                                               its ECO)
+2. partition clock pin on M6, tree with        84.2 um      first make signoff from an
+   balanced levels                             (34.8 pin    empty build, channel
+                                               access,      before its ECO
+                                               49.4 between
+                                               cells)
+3. guides of via cells without a pin of the    82.0 um      a copy of that channel's
+   net lifted too, and via guides down from    (32.8 and    global route, detailed
+   the clock layers only at ends with a pin    49.2)        route with 6 threads
+=============================================  ===========  ==========================
+
+The third attempt changed almost nothing, so the guides are not what puts the
+wire there. Reading the longest net of the copy (clknet_3_2_0_clk_dsp_regs,
+13.4 um, 23 leaf buffers) shows why. Its low pieces are jogs of about 1 um on
+M3 and M4 right beside the input pins of leaf buffers, for example 1.05 um of
+M4 at y 23.15 um next to the pin of clkbuf_leaf_15_clk_dsp_regs_split1 at
+y 22.68 um. The router comes down from M5 or M6 where a via fits and runs the
+rest of the way below, since the M5 track over the pin is taken. Such a jog
+does not overlap the pin's own shape, so the report counts it as wire between
+cells. Its cause is pin access all the same.
+
+The flow therefore keeps the guide lift of the first attempt. The third
+attempt was not taken into the flow. The next attempt is at placement: each
+clock buffer that a trunk net drives is to stand where a free M5 track runs
+over its input pin, clear of the supply straps, so that the via stack can go
+straight down.
