@@ -269,3 +269,63 @@ cell area. Each run has its record in this folder.
      -
      -
      - cts_leaf_tiles.rst
+   * - top grid trials
+     - bwl_top
+     - grid stage, GDS without cells, deck's M4 to M9 rules
+     -
+     -
+     -
+     -
+     - 0 judged (was 2,341)
+     -
+     - pdn_bwl_top_2.rst
+   * - top LVS cause
+     - bwl_top
+     - top routing 5 streamed again
+     -
+     -
+     -
+     -
+     -
+     -
+     - lvs_bwl_top_1.rst
+   * - channel tree trials
+     - bwl_channel
+     - clock tree on the placed channel, five variants
+     -
+     -
+     -
+     -
+     -
+     -
+     - cts_balance_1.rst
+   * - channel routing 4
+     - bwl_channel
+     - routed, hold ECO (first make signoff)
+     - +4.6
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 5,594
+     - make_signoff_1.rst
+   * - channel sign-off 5
+     - bwl_channel
+     - sign-off, FAIL (drc 1 marker; ir open)
+     - +3.3
+     - 0
+     - +2.7
+     -
+     - 1
+     - 5,594
+     - signoff_bwl_channel_5.rst
+   * - trunk guide trial
+     - bwl_channel
+     - detailed route on a copy of routing 4's global route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - trunk_wire_1.rst
