@@ -260,14 +260,16 @@ its cause, and its run records give the figures before and after.
      - serious
      - M9 straps of 0.6 um, no M8 straps and no stack from M8, V8 at a
        cut pitch of 0.114 um. The grid is judged by DRC at its own stage.
-     - runs/pdn_bwl_top_2.rst (grid-stage DRC)
+     - runs/pdn_bwl_top_2.rst (grid-stage DRC); top sign-off 2 has
+       none of the grid's markers
    * - P2
      - The channels between the partitions had no via from M5 or M6 up to
        M8 or M9, and dropped 7.9%.
      - serious
      - The top's M6 straps meet every M9 strap, and the pdn stage counts
        the stacks in each region found from the partitions' outlines.
-     - runs/pdn_bwl_top_2.rst, ``make placed-ir``
+     - runs/pdn_bwl_top_2.rst, ``make placed-ir``; top sign-off 2 reads
+       3.1%, now at the partitions' pins (open)
    * - P3
      - Two supply-to-signal shorts on M4 near the deskew register files,
        where the database holds no metal.
@@ -275,7 +277,7 @@ its cause, and its run records give the figures before and after.
      - The GDS merge joined the channel's and the top's via cells of one
        name. flow/gds.py renames the level's via cells and fails if a
        block adds shapes to them.
-     - runs/lvs_bwl_top_1.rst
+     - runs/lvs_bwl_top_1.rst; top sign-off 2, LVS clean
    * - P4
      - Hold at FF in both levels after a hold ECO that rerouted the whole
        level, and clock skew of 77 ps in the channel after the leaf split.
@@ -283,32 +285,34 @@ its cause, and its run records give the figures before and after.
      - The hold ECO reroutes only the nets near its new cells. The tree is
        built with balanced levels, which brought the registers' latency
        spread after the split from 96 to 77 ps at placement.
-     - the flow's ECO stage; runs/cts_balance_1.rst
+     - channel sign-off 5 (hold +2.7 ps, skew 62 ps); top sign-off 2 (hold
+       -0.01 ps, and port skew 78.6 ps from the balanced levels, open)
    * - P5
      - Clock-trunk wire below its layers in both levels, partly into the
        partition's clock pin on M5.
      - minor
      - The partition's clock pin is on M6. The rule report splits the
        remaining pieces into pin access and wire between cells.
-     - rule report
+     - rule report, runs/trunk_wire_1.rst (open)
    * - P6
      - Signal slew over 320 ps on about 40 top pins after the full global
        route that follows repair.
      - serious
      - A second repair_design on that route's parasitics, with an
        incremental route of the nets it changes.
-     - top sign-off
+     - top sign-off 2: 16 pins, from 43 (open)
    * - P7
      - One top clock pin at 73.3 ps on a leaf net of 51 x 32 um.
      - serious
      - Leaf nets split in 20 um tiles.
-     - top sign-off, runs/cts_leaf_tiles.rst
+     - top sign-off 2, 31.3 ps
    * - P8
      - Channel VSS drop 0.62% at two trunk buffers on a row end cut by an
        SRAM halo.
      - serious
      - Buffers that drive buffers move 3 um clear of a macro's halo.
-     - channel sign-off
+     - channel sign-off 5: the buffers stood over the SRAM before
+       legalization, where the move did not reach them (open)
    * - P9
      - Four top mutants survived, judged unobservable by reading only.
      - minor
@@ -321,4 +325,4 @@ its cause, and its run records give the figures before and after.
      - ``make signoff`` had never run as one command from an empty build.
      - minor
      - It now runs every step and fails at the end with what failed.
-     - the release run
+     - runs/make_signoff_1.rst (three stops, not yet one run)

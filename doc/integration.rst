@@ -59,14 +59,13 @@ Power
 -----
 
 The block is fed through its M9 straps, 86 for each rail, 0.6 um wide, in
-VDD and VSS pairs every 5.12 um. Sign-off's IR
-analysis takes every strap as an ideal supply, so the chip's bump map is
-not modelled, and a real map will read a larger drop. The IR limit of 3%
-per rail is shared as 0.5% inside a partition and 2.5% from the M9 straps
-to the partition pins and the top's own cells. Top sign-off 1 reads 7.9%
-on VSS in the channels between partitions, which is open. SRAM power in
-every figure is the assumed 1.5 mW per 1R1W macro and 2.0 mW per 128x64, so
-the IR figures are estimates.
+VDD and VSS pairs every 5.12 um. Sign-off's IR analysis takes every strap as
+an ideal supply, so the chip's bump map is not modelled, and a real map will
+read a larger drop. The IR limit of 3% per rail is shared as 0.5% inside a
+partition and 2.5% from the M9 straps to the partition pins and the top's
+own cells. Top sign-off 2 reads 3.14% on VDD at the pins of u_channel3,
+which is open. SRAM power in every figure is the assumed 1.5 mW per 1R1W
+macro and 2.0 mW per 128x64, so the IR figures are estimates.
 
 Clocks and resets
 -----------------
@@ -85,7 +84,8 @@ clk_reg    108 to 127 ps               68 to 81 ps
 
 These figures are the clock-tree paths of the functional models of top
 routing run 5. Sign-off reads a mean clk_dsp arrival of 392 ps at SS at the
-top's own registers (top sign-off 1). Both resets are asynchronous
+top's own registers (top sign-off 1), and 353 ps on top routing 6 (top
+sign-off 2), whose hand-off views have not been written yet. Both resets are asynchronous
 active-low pins that are synchronized inside, and each domain can be reset
 alone.
 

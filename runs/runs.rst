@@ -329,3 +329,23 @@ cell area. Each run has its record in this folder.
      - 0
      -
      - trunk_wire_1.rst
+   * - top routing 6
+     - bwl_top
+     - routed, hold ECO (first make signoff)
+     - -13.3
+     - -43.4
+     - -0.0
+     - 0
+     - 0
+     -
+     - make_signoff_1.rst
+   * - top sign-off 2
+     - bwl_top
+     - sign-off, FAIL (lvs row; ir, drc, slack, clocks, electrical open)
+     - -10.9
+     - -29.4
+     - -0.01
+     -
+     - 2,048
+     -
+     - signoff_bwl_top_2.rst

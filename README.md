@@ -11,15 +11,17 @@ the top `bwl_top`.
 
 ![bwl_top](runs/bwl_top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size
-(channel routing run 3, top routing run 5), and both have a whole sign-off
-run on the databases that `make` built. Every miss stands in
-`signoff/pending` with its figure and run, and the records in `runs/` give
-the causes. The channel misses hold by 6.3 ps at FF and its static drop by
-0.12 points. The top misses DRC in its supply grid's via stacks, IR drop in
-the channels between the partitions, two LVS shorts, hold by 2.7 ps, slew on
-one clock pin and on about 40 signal pins. The product rules hold except for
-clock-trunk wire below its layers (85 um in the channel, 116 um at the top).
+**Status: not signed off.** Both levels were rebuilt from an empty build
+folder by `make signoff` (runs/make_signoff_1.rst), which stopped three times
+on the way and went on in the same folder after each fix, so it is not yet
+one uninterrupted run. The figures below come from that folder, at commit
+1bdc047 for the top and at f40ec0d and 7f0c3d6 for the channel's route and
+hold ECO. Every miss stands in `signoff/pending` with its figure and cause.
+The channel misses one DRC marker on its clock pin (fixed in f3ea1c7, not yet
+rebuilt) and its VSS drop (0.67%). The top passes LVS and clock-pin slew now,
+and misses setup by 10.9 ps on five input ports, port skew (78.6 ps against
+45.5), signal slew on 16 pins, IR drop (3.1%), the channel's verdict, and
+clock-trunk wire below its layers at both levels.
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
@@ -28,43 +30,38 @@ test, given in its commit message and its run record.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in `runs/`). The
-channel's figures come from routing run 3 and sign-off run 4, the top's from
-routing run 5 and sign-off run 1, all made with the flow as of commit
-5f02858 (the channel's databases with that of 068d450, whose later changes
-touch only the top). Flat timing, the rule report, the strap drop and the
-scan shift ran on the same routed netlists and databases. Later commits give
-the hold ECO stage its local form (runs/eco_bwl_channel_1.rst), put every
-clock leaf net in 20 um tiles (runs/cts_leaf_tiles.rst) and set the
-partitions' M6-to-M9 stacks at the cut pitch of V8, so the next `make`
-rebuilds the channel from its clock tree and the top from its power grid. IR
-and power figures rest on the assumed SRAM power, and every path through an
-SRAM uses its typical-only view, so those figures are estimates.
+Figures are from the runs named in the last column (records in `runs/`):
+channel routing 4 and sign-off 5, top routing 6 and sign-off 2, all in the
+make signoff run of runs/make_signoff_1.rst, and the project's own checks on
+the same databases. IR and power figures rest on the assumed SRAM power, and
+every path through an SRAM uses its typical-only view, so those figures are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +5.3 ps, top +76.1 ps, flat +24.9 ps | channel sign-off 4, top sign-off 1, flat timing |
-| clk_dsp, hold at FF | 8 ps uncertainty | channel -6.3 ps, top -2.7 ps, flat -6.8 ps (open) | channel sign-off 4, top sign-off 1, flat timing |
-| scan shift at 100 MHz | both clocks | setup +6.66 ns channel, hold as in function | channel sign-off 4, top sign-off 1 |
+| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +3.3 ps; top -10.9 ps on five adc_data inputs (open); flat FLATS | channel sign-off 5, top sign-off 2, flat timing |
+| clk_dsp, hold at FF | 8 ps uncertainty | channel +2.7 ps; top -0.01 ps on one endpoint (open); flat FLATH | channel sign-off 5, top sign-off 2, flat timing |
+| scan shift at 100 MHz | both clocks | setup +6.66 ns channel, hold as in function | channel sign-off 5, top sign-off 2 |
 | throughput | 8 samples in and out per channel per cycle | 8 in every bench run | bench, `samples_per_cycle` |
 | limiter-off latency | at most 6 cycles | 5 cycles | bench, `bypass_latency_cycles` |
-| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 148,768 placed in all | first synthesis, top sign-off 1 |
+| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,088 placed a partition and 22,108 top | first synthesis, channel sign-off 5, top sign-off 2 |
 | SRAMs | 36 planned; 32 at three lanes | 6 a partition, 8 top, 32 | first synthesis |
-| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top routing run 5 |
+| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top routing 6 |
 | partition utilization at start | 53% | 52.97% | channel place 1 |
 | channels between partitions | at most 12 um | 11.84 to 11.89 um | floorplan check |
 | layers | partition M1-M6, top M1-M7, M8/M9 power | as specified | routing check |
-| SLVT share | at most 32% | channel 21.2%, top 0% | rule report |
-| clock-pin slew | 60 ps at TT | channel 30.9 ps; top 73.3 ps on one pin (open) | channel sign-off 4, top sign-off 1 |
-| static IR drop | 0.5% partition, 2.5% top | channel 0.62% (open), top 7.9% (open); estimates | channel sign-off 4, top sign-off 1 |
-| DRC, LVS | no class beyond a stock block's | channel clean; top 77,732 markers in 9 rules and 2 shorts (open) | channel sign-off 4, top sign-off 1 |
-| clock trunks below their layers | 0 | channel 85.0 um, top 116.0 um (open) | rule report |
+| SLVT share | at most 32% | channel 21.1%, top 0% | rule report |
+| clock-pin slew | 60 ps at TT | channel 35.4 ps, top 31.3 ps | channel sign-off 5, top sign-off 2 |
+| port skew | 5% of the period (45.5 ps) | channel 29.9 ps; top 78.6 ps at the adc capture registers (open) | channel sign-off 5, top sign-off 2 |
+| static IR drop | 0.5% partition, 2.5% top | channel 0.67% (open), top 3.14% (open); placed top 0.71% at its cells (estimate) | channel sign-off 5, top sign-off 2, make placed-ir |
+| DRC, LVS | no class beyond a stock block's | channel 1 marker on its clock pin (open, fixed after the run); top 2,048 M4.W.3 markers (open); LVS clean at both levels | channel sign-off 5, top sign-off 2 |
+| clock trunks below their layers | 0 | channel 103.9 um, top 318.1 um (open) | rule report |
 | padding violations | 0 | 0 at both levels | rule report |
 | reserved M7 tracks | 25% in even stripes | 25.95% (1,785 of 6,878 tracks, 85 stripes) | rule report, floorplan check |
 | keep-out 25 x 25 um | no cells, no wire below M8 | 0 shapes, 0 cells | rule report, floorplan check |
 | scan chains | balanced, each ending near its port | 16 of 1,323 to 1,325 flops, 3 of 1,317 to 1,318, 1 of 155; every chain shifts | floorplan check, scan shift |
-| coverage, mutants | 90% lines and branches; sign-off's bars | 99.1% and 98.6%; 29 of 30 and 17 of 20 control mutants at the top | channel and top sign-off |
-| power | none given | 54.3 mW a channel, 293.8 mW in all (estimate) | channel sign-off 4, top sign-off 1 |
+| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent | top sign-off 2, runs/mutants_round2.rst |
+| power | none given | 54.7 mW a channel, 295.8 mW in all (estimate) | channel sign-off 5, top sign-off 2 |
 
 ## Layout of the repository
 
@@ -102,6 +99,8 @@ the machine's `signoff` command, which is the project's sign-off.
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make four-state-netlist` | the four-state reset run on the routed netlists of both levels, after `make scan-sim` |
 | `make model` | filter figures, model self-test and the check that tests/cases is current |
+| `make placed-ir` | the top placed from the channel's placed abstract, and its static drop before routing |
+| `formal/launch_proof.sh` | the proof that the top's first mutant survivor is equivalent (about 3 minutes) |
 
 `build/` should be a link to a folder outside the checkout (for example
 under /var/cache), so that every CI and release run starts empty.
