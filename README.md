@@ -39,8 +39,8 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +3.3 ps; top -10.9 ps on five adc_data inputs (open); flat FLATS | channel sign-off 5, top sign-off 2, flat timing |
-| clk_dsp, hold at FF | 8 ps uncertainty | channel +2.7 ps; top -0.01 ps on one endpoint (open); flat FLATH | channel sign-off 5, top sign-off 2, flat timing |
+| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +3.3 ps; top -10.9 ps on five adc_data inputs (open); flat -17.4 ps (open) | channel sign-off 5, top sign-off 2, flat timing |
+| clk_dsp, hold at FF | 8 ps uncertainty | channel +2.7 ps; top -0.01 ps on one endpoint (open); flat -2.3 ps across the partition boundary (open) | channel sign-off 5, top sign-off 2, flat timing |
 | scan shift at 100 MHz | both clocks | setup +6.66 ns channel, hold as in function | channel sign-off 5, top sign-off 2 |
 | throughput | 8 samples in and out per channel per cycle | 8 in every bench run | bench, `samples_per_cycle` |
 | limiter-off latency | at most 6 cycles | 5 cycles | bench, `bypass_latency_cycles` |
