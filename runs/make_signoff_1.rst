@@ -44,3 +44,15 @@ flow's own figures before and after it, with the extracted parasitics::
   extracted fast: setup wns 170.6 ps tns 0.0 ps, hold wns -2.1 ps
   final fast: setup wns 171.2 ps tns 0.0 ps, hold wns 2.7 ps tns 0.0 ps
   final slow: setup wns 4.6 ps tns 0.0 ps, hold wns 20.2 ps tns 0.0 ps
+
+The last leg (step 6) took 1 hour 53 minutes and ended as the target is
+meant to, with the list of what failed::
+
+  make signoff: failed:
+  sign-off of bwl_channel
+  sign-off of bwl_top
+  make rules
+  make flat-timing
+
+The records of the parts are signoff_bwl_channel_5.rst,
+signoff_bwl_top_2.rst and own_checks_round2.rst.

@@ -349,3 +349,13 @@ cell area. Each run has its record in this folder.
      - 2,048
      -
      - signoff_bwl_top_2.rst
+   * - own checks, round 2
+     - both
+     - flat timing, rules, strap drop, scan shift, four-state
+     - -17.4 flat
+     - -83.1 flat
+     - -2.3 flat
+     -
+     -
+     -
+     - own_checks_round2.rst
