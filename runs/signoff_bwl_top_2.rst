@@ -28,7 +28,11 @@ top's (runs/lvs_bwl_top_1.rst). Clock-pin slew passes at 31.3 ps with the
 20 um leaf tiles. DRC fell from 77,732 markers in nine rules to 2,048 in one,
 and the grid's own rules (M6.W.2, M7.W.2, V8.S.1-2 and the M4 and M5 rules at
 the strap stacks) are gone. The M4.W.3 markers lie along u_channel0's first
-supply strap at y 27.5 um; their cause was not analysed in this round.
+supply strap at y 27.5 um. A look at the GDS after the run finds them on the
+M4 pads (0.216 x 0.096 um, four M4 widths high) of the partition's own
+M4-to-M5 supply vias over its SRAM pins. The partition's SRAMs are empty
+cells in its GDS. The partition's own run takes their LEF pins, which merge
+with the pads, and the top's run does not, so the pads stand alone there.
 
 The drop is 3.1% instead of 7.9%, and its worst point has moved from the
 channel between u_channel0 and u_channel1 to the pins of u_channel3. The
