@@ -283,10 +283,13 @@ its cause, and its run records give the figures before and after.
        level, and clock skew of 77 ps in the channel after the leaf split.
      - serious
      - The hold ECO reroutes only the nets near its new cells. The tree is
-       built with balanced levels, which brought the registers' latency
-       spread after the split from 96 to 77 ps at placement.
+       built with clusters of 24 sinks within 20 um, which brought the
+       registers' latency spread after the split from 96 to 77 ps at
+       placement (the -balance_levels flag given with it is obsolete and
+       did nothing, runs/cts_top_ports_1.rst).
      - channel sign-off 5 (hold +2.7 ps, skew 62 ps); top sign-off 2 (hold
-       -0.01 ps, and port skew 78.6 ps from the balanced levels, open)
+       -0.01 ps, and port skew 78.6 ps from the tree's path round the
+       partitions to the west strip, open)
    * - P5
      - Clock-trunk wire below its layers in both levels, partly into the
        partition's clock pin on M5.

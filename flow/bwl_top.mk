@@ -64,3 +64,21 @@ SCAN_NOT_LAST := stage1
 # the lane, and pulling them east put their repair buffers in the channels.
 PLACE_DENSITY := 0.62
 PULL_TO_LOADS := lane_strobe*
+
+# Clock tree. Built without obstruction awareness, the tree crosses the
+# partitions on M7 rather than going round them along the south margin, and
+# the west strip's capture registers come 55 ps after the mean, not 80
+# (runs/cts_top_ports_1.rst). The leaves more than 25 ps before the latest
+# one then get buffers ahead of them (flow/clock_pad.tcl), so that registers
+# at ports sit near the mean arrival.
+CTS_EXTRA_ARGS := -no_obstruction_aware
+CLOCK_PAD_BELOW_PS := 25
+
+# Repair of slew and load with 15% margin and wires of at most 100 um (see
+# repair_design_args in flow/load.tcl): 16 pins of top sign-off 2 were over
+# the slew limit, the worst on a 149 um net in the north margin.
+REPAIR_DESIGN_ARGS := -slew_margin 15 -max_wire_length 100
+
+# Hold repaired to 12 ps at the top: flat timing read 7 ps less hold across
+# the partition boundary than the top did on the partition's Liberty.
+HOLD_MARGIN_PS := 12

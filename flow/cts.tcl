@@ -58,13 +58,16 @@ foreach inst [$block getInsts] {
 }
 puts "SRAMs off the tree: [llength $srams]"
 
-# Clusters of at most 15 um keep a leaf net on one side of an SRAM. Larger
-# ones put registers on both sides of lane 0's register file, and their net
-# crossed the macro on M2 and M3 with 102 ps of slew.
-# Levels are balanced across branches: without it the registers' latencies
-# spread over 69 ps at placement, and with it over 49 ps.
+# Clusters of 24 sinks within 20 um: with the leaf split below, the
+# channel's registers spread over 77 ps at placement, against 96 ps with
+# clusters of 15 um. (-balance_levels, once given here, is obsolete in this
+# OpenROAD: it only logs CTS-0132 and changes nothing.)
+# CTS_EXTRA_ARGS is the level's own: the top builds its tree with
+# -no_obstruction_aware, since its tree otherwise went round the partitions
+# along the south margin to reach the west strip's capture registers.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 20 -balance_levels \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
+  {*}[expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}] \
   -repair_clock_nets -dont_use_dummy_load
 
 # Leaf nets split by span. The tree builder reports clusters of 15 um but
@@ -159,7 +162,8 @@ set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] \
+      [string match fake* [[$inst getMaster] getName]]]
   }
 }
 set cleared 0
@@ -177,18 +181,32 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
   foreach macro $macro_boxes {
-    lassign $macro x1 y1 x2 y2
+    lassign $macro x1 y1 x2 y2 sram
     if {[$box yMax] <= $y1 || [$box yMin] >= $y2} {
       continue
     }
     if {[$box xMin] >= $x2 && [$box xMin] < $x2 + $clearance} {
-      $inst setLocation [expr {$x2 + $clearance}] [$box yMin]
-      incr cleared
+      set east 1
     } elseif {[$box xMax] <= $x1 && [$box xMax] > $x1 - $clearance} {
-      $inst setLocation [expr {$x1 - $clearance - ([$box xMax] - [$box xMin])}] [$box yMin]
-      incr cleared
+      set east 0
+    } elseif {$sram && [$box xMax] > $x1 && [$box xMin] < $x2} {
+      # Over an SRAM or its halo: the legalizer would take it to the halo's
+      # edge, so it goes to the nearer side, clear of the halo. A buffer over
+      # a partition is left to the legalizer, which takes it to the channel
+      # above or below.
+      set east [expr {[$box xMin] + [$box xMax] > $x1 + $x2}]
+    } else {
+      continue
     }
+    if {$east} {
+      $inst setLocation [expr {$x2 + $clearance}] [$box yMin]
+    } else {
+      $inst setLocation [expr {$x1 - $clearance - $width}] [$box yMin]
+    }
+    set box [$inst getBBox]
+    incr cleared
   }
 }
 puts "upper clock buffers moved clear of the macros: $cleared"
@@ -243,20 +261,50 @@ global_connect
 detailed_placement
 check_placement
 
+# Where the legalizer left the upper tree levels
+set near 0
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set drives_buffer 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+      set drives_buffer 1
+    }
+  }
+  if {!$drives_buffer} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macro_boxes {
+    lassign $macro x1 y1 x2 y2 sram
+    if {$sram && [$box yMax] > $y1 && [$box yMin] < $y2 && [$box xMax] > $x1 - $clearance / 2 && [$box xMin] < $x2 + $clearance / 2} {
+      puts "upper clock buffer [$inst getName] within [format %.1f [microns [expr {$clearance / 2}]]] um of a macro's halo at ([format %.3f [microns [$box xMin]]], [format %.3f [microns [$box yMin]]])"
+      incr near
+    }
+  }
+}
+puts "upper clock buffers near a macro's halo after legalization: $near"
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+if {[info exists ::env(CLOCK_PAD_BELOW_PS)] && $::env(CLOCK_PAD_BELOW_PS) ne ""} {
+  source $::env(FLOW_DIR)/clock_pad.tcl
+  check_placement
+}
 report_clock_skew
 save_stage 4_1_cts.odb
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Hold: the kit's delay cells are freed for padding, since the scan shift
-# paths alone took about 3,900 BUFx2 at a 10 ps margin. 5 ps covers the
-# partition's hold reading worse in flat timing at the top.
+# paths alone took about 3,900 BUFx2 at a 10 ps margin. The margin is the
+# level's (hold_margin in flow/load.tcl).
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin [hold_margin]
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement

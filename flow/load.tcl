@@ -184,3 +184,27 @@ proc strip_obstruction {lef layer} {
   puts -nonewline $file [join $kept \n]
   close $file
 }
+
+# The level's own repair_design options (REPAIR_DESIGN_ARGS). At the top, a
+# 149 um net between two placement repair buffers in the margin north of the
+# partitions read 435 ps of slew at sign-off against 320: the routed wire came
+# out slower than the global route's estimate, so the top repairs with a
+# margin and a bound on wire length.
+proc repair_design_args {} {
+  if {[info exists ::env(REPAIR_DESIGN_ARGS)]} {
+    return $::env(REPAIR_DESIGN_ARGS)
+  }
+  return {}
+}
+
+# The level's hold margin in ps (HOLD_MARGIN_PS, 5 unless set). 5 ps covers
+# the partition's hold reading worse in flat timing than alone. At the top,
+# flat timing read -2.3 ps of hold into u_bridge/coef_rdata_q from the
+# partition where the top's own repair, on the partition's Liberty, had left
+# +5 ps, so the top repairs to 12 ps.
+proc hold_margin {} {
+  if {[info exists ::env(HOLD_MARGIN_PS)] && $::env(HOLD_MARGIN_PS) ne ""} {
+    return $::env(HOLD_MARGIN_PS)
+  }
+  return 5
+}

@@ -95,7 +95,7 @@ save_stage 3_2_scan_stitch.odb
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design {*}[repair_design_args]
 save_stage 3_3_repair.odb
 
 # Buffers on nets across the top's partitions land over them, and the

@@ -5,7 +5,7 @@ CI := build/ci
 SIGNOFF := signoff run
 LEVELS := bwl_channel bwl_top
 
-.PHONY: ci ci-function ci-channel ci-top model four-state four-state-netlist scan-sim strap-drop placed-ir placed-ir-run
+.PHONY: ci ci-function ci-channel ci-top model four-state four-state-netlist scan-sim strap-drop nested-pins placed-ir placed-ir-run
 
 # Landing check, about 20 minutes with make -j4: function, the channel through
 # placement, and the early sign-off of both levels (the top on its synthesized netlist)
@@ -39,8 +39,17 @@ four-state-netlist:
 scan-sim:
 	scripts/scan_shift.sh
 
+# On the routed databases of both levels; stands in for the top's drop at the
+# partitions (see the tool row in signoff/pending)
 strap-drop:
-	openroad -no_init -no_splash -exit scripts/strap_drop.tcl
+	TOP_ODB=build/flow/bwl_top/6_final.odb CHANNEL_ODB=build/flow/bwl_channel/6_final.odb \
+	  openroad -no_init -no_splash -exit scripts/strap_drop.tcl
+
+# The partition's M4 on its SRAMs' pins, which the top's DRC sees without the
+# pins (sign-off draws only the level's own black boxes); tests/cases/nested_pins
+# is the input it fails on
+nested-pins:
+	$(PYTHON_EXE) scripts/nested_pins.py build/flow/bwl_channel/6_final.def build/flow/bwl_channel/6_final.gds bwl_channel 2>&1 | grep -v '^Warning'
 
 # Static drop of the top before routing, from the placed channel's abstract
 placed-ir:
@@ -56,13 +65,13 @@ placed-ir-run:
 .PHONY: final gds views signoff flat-timing rules
 
 $(OUT)/4_cts.stamp: $(OUT)/3_place.stamp FORCE
-	@scripts/stamp $@ $< flow/cts.tcl flow/load.tcl $(SDC) $(BLOCK_FILES)
+	@scripts/stamp $@ $< flow/cts.tcl flow/clock_pad.tcl flow/load.tcl flow/$(DESIGN).mk $(SDC) $(BLOCK_FILES)
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_4_placed.odb
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; false)
 
 $(OUT)/5_route.stamp: $(OUT)/4_cts.stamp FORCE
-	@scripts/stamp $@ $< flow/route.tcl $(wildcard flow/$(DESIGN).route.tcl)
+	@scripts/stamp $@ $< flow/route.tcl $(wildcard flow/$(DESIGN).route.tcl) -- "$(REPAIR_DESIGN_ARGS)" "$(HOLD_MARGIN_PS)"
 
 $(OUT)/5_2_route.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
 	rm -f $(OUT)/5_3_eco.odb
@@ -121,22 +130,23 @@ signoff:
 	  || echo "sign-off of bwl_channel" >> build/signoff/failed ) & \
 	$(MAKE) --no-print-directory DESIGN=bwl_top place check final gds; status=$$?; wait; tail -3 build/signoff/bwl_channel.log; exit $$status
 	$(SIGNOFF) signoff/bwl_top.toml --out build/signoff/bwl_top || echo "sign-off of bwl_top" >> build/signoff/failed
-	for check in scan-sim four-state four-state-netlist strap-drop rules flat-timing; do \
+	for check in scan-sim four-state four-state-netlist strap-drop nested-pins rules flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || echo "make $$check" >> build/signoff/failed; \
 	done
 	@if [ -s build/signoff/failed ]; then echo "make signoff: failed:"; cat build/signoff/failed; exit 1; fi
 
+# Both loops run every level or corner, and fail at the end if one failed
 rules:
-	for level in $(LEVELS); do \
-	  ODB=build/flow/$$level/6_final.odb openroad -no_init -no_splash -exit scripts/rule_report.tcl || exit 1; \
-	done
+	status=0; for level in $(LEVELS); do \
+	  ODB=build/flow/$$level/6_final.odb openroad -no_init -no_splash -exit scripts/rule_report.tcl || status=1; \
+	done; exit $$status
 
 flat-timing:
-	for mode in func shift; do for corner in slow fast; do \
+	status=0; for mode in func shift; do for corner in slow fast; do \
 	  MODE=$$mode CORNER=$$corner TOP_NETLIST=build/flow/bwl_top/6_final.v CHANNEL_NETLIST=build/flow/bwl_channel/6_final.v \
 	    TOP_SPEF=build/flow/bwl_top/6_final.spef CHANNEL_SPEF=build/flow/bwl_channel/6_final.spef \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl || exit 1; \
-	done; done
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	done; done; exit $$status
 
 # Hand-off views of the current level from its final database, in one folder
 # with a manifest: GDS, LEF abstract, Liberty of each mode and corner (one

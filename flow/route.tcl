@@ -160,10 +160,10 @@ if {$start eq "global"} {
 
   # Repair with global-route parasitics
   global_route -start_incremental
-  repair_design
+  repair_design {*}[repair_design_args]
   repair_timing -setup -setup_margin 5 -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin [hold_margin]
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   detailed_placement
   check_placement
@@ -178,7 +178,7 @@ if {$start eq "global"} {
   # that it changed.
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design
+  repair_design {*}[repair_design_args]
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_final.rpt
 
@@ -208,7 +208,7 @@ if {$start eq "eco"} {
   }
   global_route -start_incremental
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin [hold_margin]
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   set nets {}
   set added {}

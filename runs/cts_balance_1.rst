@@ -35,3 +35,9 @@ channel), so that no upper level stands on a row end that a halo cuts.
 
 Not checked here: skew and drop on the routed channel, which come from its
 sign-off.
+
+Correction. -balance_levels is obsolete in this OpenROAD: each tree built
+with it logs CTS-0132 and is the same as without it (runs/cts_top_ports_1.rst).
+The rows named "balanced levels" differ from the others in their clustering
+(24 sinks within 20 um, against 15 um), which is what moved the spread. The
+flow no longer gives the flag.

@@ -359,3 +359,13 @@ cell area. Each run has its record in this folder.
      -
      -
      - own_checks_round2.rst
+   * - top tree trials
+     - bwl_top
+     - clock tree on the placed top, four variants
+     -
+     -
+     -
+     -
+     -
+     -
+     - cts_top_ports_1.rst

@@ -67,3 +67,8 @@ placed top cells                   n/a              22,108
 Lock, size, structure, design, equiv, bench, coverage, gatesim, placement,
 rtl, parasitics, corners, crossings, mutants, grid, power, macros,
 exceptions, constrained, sdc, routing and goals pass.
+
+Correction. The balanced levels named above did nothing: -balance_levels is
+obsolete in this OpenROAD (CTS-0132). The late capture registers come from
+the tree's path round the partitions to the west strip
+(runs/cts_top_ports_1.rst).

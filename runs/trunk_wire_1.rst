@@ -18,7 +18,7 @@ none (routing run 2)                           235.6 um     channel routing run 
    before detailed routing                     (85.0 after
                                                its ECO)
 2. partition clock pin on M6, tree with        84.2 um      first make signoff from an
-   balanced levels                             (34.8 pin    empty build, channel
+   24-sink clusters                            (34.8 pin    empty build, channel
                                                access,      before its ECO
                                                49.4 between
                                                cells)

@@ -1,7 +1,12 @@
 # Usage: [POWER_MW=mW] [TOP_ODB=odb CHANNEL_ODB=odb] openroad -exit scripts/strap_drop.tcl
-# Estimated drop along the partitions' M6 straps between the top's via stacks.
-# The partition's own sign-off feeds every M6 strap along its whole length and
-# the top's stops at the via stacks, so neither level sees this drop.
+# Estimated drop from the top's M9 straps to the partitions' M6 straps: through
+# each via stack (V6 to V8, the database's cut resistances, cuts in parallel),
+# and along the strap between two stacks, with the partition's current drawn
+# evenly along its straps. The partition's own sign-off feeds every M6 strap
+# along its whole length. The top's puts a partition's whole current on one
+# node at the middle of each M6 pin (OpenROAD's analysis takes a macro so), so
+# neither level sees this drop as the partition draws it; this estimate stands
+# in for the top's drop at the partitions.
 set top_odb [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "build/flow/bwl_top/3_4_placed.odb"}]
 set channel_odb [expr {[info exists ::env(CHANNEL_ODB)] ? $::env(CHANNEL_ODB) : "build/flow/bwl_channel/3_4_placed.odb"}]
 set report build/signoff/bwl_channel/report.json
@@ -66,7 +71,7 @@ set sheet [$layer getResistance]
 
 set worst 0.0
 set worst_at {}
-puts [format "%-11s %-4s %6s %9s %9s %9s %9s" partition net straps "feeds" "gap (um)" "end (um)" "drop (mV)"]
+puts [format "%-11s %-4s %6s %9s %9s %9s %10s %9s" partition net straps "feeds" "gap (um)" "end (um)" "stack (mV)" "drop (mV)"]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "bwl_channel"} {
     continue
@@ -88,8 +93,11 @@ foreach inst [$block getInsts] {
       fail "[$inst getName] has no M6 $net_name straps"
     }
 
-    # Landings of the via stacks on each strap
+    # Landings of the via stacks on each strap, and each stack's resistance
+    # from its cuts on V6, V7 and V8 (the cut layers' own resistance, cuts in
+    # parallel)
     set landings [dict create]
+    set stack_ohms [dict create]
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia]} {
@@ -99,7 +107,24 @@ foreach inst [$block getInsts] {
         if {$via eq "NULL"} {
           set via [$box getBlockVia]
         }
-        if {[[$via getBottomLayer] getName] ne "M6"} {
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom in {M6 M7 M8}} {
+          set cuts 0
+          set cut_ohms 0.0
+          foreach shape [$via getBoxes] {
+            set cut_layer [$shape getTechLayer]
+            if {$cut_layer ne "NULL" && [$cut_layer getType] eq "CUT"} {
+              incr cuts
+              set cut_ohms [$cut_layer getResistance]
+            }
+          }
+          if {!$cuts || $cut_ohms <= 0} {
+            fail "via [$via getName] has no cut with a resistance"
+          }
+          dict lappend stack_ohms [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [list [expr {([$box yMin] + [$box yMax]) / 2}] $bottom [expr {$cut_ohms / $cuts}]]
+        }
+        if {$bottom ne "M6"} {
           continue
         }
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -117,6 +142,7 @@ foreach inst [$block getInsts] {
     # i r s^2 / 8, beyond the last feed at i r e^2 / 2
     set current [expr {$power_mw * 1e-3 / $supply / [llength $straps]}]
     set drop_max 0.0
+    set stack_max 0.0
     set gap_max 0.0
     set end_max 0.0
     set feeds 0
@@ -138,11 +164,32 @@ foreach inst [$block getInsts] {
       }
       set end [tcl::mathfunc::max {*}$ends]
       set drop [expr {max($per_um * $ohm_per_um * $gap * $gap / 8, $per_um * $ohm_per_um * $end * $end / 2)}]
+      # Each stack carries the load of its share of the strap, fed at M9
+      set y_mid [expr {($y1 + $y2) / 2}]
+      set share [expr {$current / [llength $xs]}]
+      foreach x $xs {
+        set levels [dict create]
+        if {[dict exists $stack_ohms $x]} {
+          foreach entry [dict get $stack_ohms $x] {
+            lassign $entry sy level level_ohms
+            if {$sy >= $y1 && $sy <= $y2} {
+              dict set levels $level $level_ohms
+            }
+          }
+        }
+        set ohms [::tcl::mathop::+ 0.0 {*}[dict values $levels]]
+        set levels [dict size $levels]
+        if {$levels < 3} {
+          fail "[$inst getName] $net_name stack at x [expr {double($x) / $dbu}] on the strap at y [expr {double($y1) / $dbu}] has $levels of its 3 via levels"
+        }
+        set stack_max [expr {max($stack_max, $share * $ohms)}]
+      }
       set drop_max [expr {max($drop_max, $drop)}]
       set gap_max [expr {max($gap_max, $gap)}]
       set end_max [expr {max($end_max, $end)}]
     }
-    puts [format "%-11s %-4s %6d %9d %9.1f %9.1f %9.3f" [$inst getName] $net_name [llength $straps] $feeds $gap_max $end_max [expr {$drop_max * 1e3}]]
+    set drop_max [expr {$drop_max + $stack_max}]
+    puts [format "%-11s %-4s %6d %9d %9.1f %9.1f %10.3f %9.3f" [$inst getName] $net_name [llength $straps] $feeds $gap_max $end_max [expr {$stack_max * 1e3}] [expr {$drop_max * 1e3}]]
     if {$drop_max > $worst} {
       set worst $drop_max
       set worst_at "[$inst getName] $net_name"
