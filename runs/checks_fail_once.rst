@@ -39,6 +39,13 @@ check_floorplan.tcl  early top placement with two reserved M7      FAIL, periods
 (reserved tracks)    stripes in the middle removed                 exit 1
 check_floorplan.tcl  early top placement with the four westmost    FAIL, 1,701 of 6,878 tracks           PASS
 (reserved tracks)    reserved M7 stripes removed                   (24.73%), exit 1
+strap_drop.tcl       routed top of the first make signoff with    FAIL, the u_channel1 VDD stack at x   PASS
+(via stacks)         the six M8-to-M9 VDD vias at x 381.04 um      381.04 um has 2 of its 3 via levels,
+                     over u_channel1 removed                      exit 1
+nested_pins.py       tests/cases/nested_pins (make_case.py): one  FAIL, 2 of 4 M4.W.3 edges off the    PASS
+                     fakeram7_128x64 and two 0.216 x 0.096 um     SRAM pins, at x 20.000 and 20.216
+                     M4 pads, one on its VDD pin, one beyond the  um, exit 1
+                     pins' end
 ===================  ===========================================  ====================================  =========
 
 Scan shift
@@ -143,3 +150,27 @@ placed top of top placement run 4, with the routed channel's chains::
 
 Chains 0 to 15 passed through the four partitions with 1,323 to 1,325 flops
 each.
+
+Via stacks and nested SRAM pins
+-------------------------------
+
+The strap-drop estimate now adds each via stack's drop (V6 to V8) to the
+drop along the strap, and stops when a stack over a strap lacks a via level::
+
+  FAIL: u_channel1 VDD stack at x 381.04 on the strap at y 99.573 has 2 of its 3 via levels
+
+On the routed databases of the first make signoff it gives 0.372 mV through
+a stack and 0.670 mV in all (0.096%).
+
+The nested-pins check on its case, where one pad stands beyond the SRAM's
+pins::
+
+  nested_pins: case: 1 SRAM masters, 194 M4 pin shapes, 2 M4 polygons, 4 M4.W.3 edges standing alone, 2 of them on SRAM pins, 2 elsewhere
+    off the SRAM pins: (20.000, 0.384) to (20.000, 0.480) um
+    off the SRAM pins: (20.216, 0.480) to (20.216, 0.384) um
+
+On the first make signoff's channel: 5,402 M4.W.3 edges standing alone, all
+on SRAM pins, PASS. Its first version took an edge on a pin's own end as off
+the pin (104 such edges, at the register files' pin ends); such an edge is
+the pin's own once the two merge, so the pins are now grown by 1 nm for the
+test.
