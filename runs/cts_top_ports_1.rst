@@ -53,5 +53,11 @@ The flow now builds the top's tree with -no_obstruction_aware
 (CTS_EXTRA_ARGS) and pads its leaves to 25 ps below the latest
 (CLOCK_PAD_BELOW_PS); the channel's tree is unchanged.
 
-Not read here: the routed figures, which come from the next make signoff;
-hold and setup after the padding; the clock power of the added buffers.
+The whole clock-tree stage with these settings and a hold margin of 12 ps
+(flow/cts.tcl through its repairs, on the same placed top) ended at +46.1 ps
+of setup at SS and +11.9 ps of hold at FF with placement parasitics, and
+1,912 hold buffers. The tree stage of the first make signoff, with the old
+tree and a 5 ps margin, ended at -7.8 ps and +5.0 ps, with 1,810.
+
+Not read here: the routed figures, which come from the next make signoff,
+and the clock power of the added buffers.
