@@ -369,3 +369,23 @@ cell area. Each run has its record in this folder.
      -
      -
      - cts_top_ports_1.rst
+   * - channel routing 5
+     - bwl_channel
+     - routed, hold ECO at the second try (second make signoff)
+     - +1.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 5,609
+     - make_signoff_2.rst
+   * - channel sign-off 6
+     - bwl_channel
+     - sign-off, OPEN (record); then PASS with --record
+     - +1.0
+     - 0
+     - +3.4
+     -
+     - 0
+     - 5,609
+     - signoff_bwl_channel_6.rst

@@ -1,0 +1,17 @@
+name,figure,value
+bwl_channel,bench_bypass_latency_cycles,5
+bwl_channel,bench_samples_per_cycle,8
+bwl_channel,bench_workload_end_ns,39747.3
+bwl_channel,bench_workload_start_ns,34146.1
+bwl_channel,cell_area_um2,5609.23
+bwl_channel,core_area_um2,11919.2
+bwl_channel,die_area_um2,12358.8
+bwl_channel,excepted_endpoints,0
+bwl_channel,exceptions,2
+bwl_channel,hold_slack_ns,0.003391
+bwl_channel,period_ns,0.909
+bwl_channel,power_mw,54.6729
+bwl_channel,setup_slack_ns,0.001032
+bwl_channel,synth_cells,34942
+bwl_channel,timed_endpoints,22424
+bwl_channel,wire_length_um,166048
