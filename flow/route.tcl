@@ -194,19 +194,26 @@ if {$start eq "global"} {
   save_stage 5_1_grt.odb
 }
 
-# Hold ECO: new buffers are placed around the fixed routed cells, and the
-# nets near them are routed again
+# ECO for slew, load and hold: new buffers are placed around the fixed
+# routed cells, and the nets near them are routed again
 if {$start eq "eco"} {
   foreach scene {slow fast} {
     read_spef -corner $scene $spef
   }
   report_slack "extracted"
   set before {}
+  set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [$inst getPlacementStatus]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
     $inst setPlacementStatus LOCKED
   }
   global_route -start_incremental
+  # Slew and load on the extracted parasitics. The top's second make signoff
+  # left a net of 126 loads on one BUFx10 at 364 ps of slew against 320,
+  # where the global route's estimate had been within the limit.
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
+  repair_design {*}[repair_design_args]
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin [hold_margin]
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
@@ -214,7 +221,12 @@ if {$start eq "eco"} {
   set added {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $before [$inst getName]]} {
-      continue
+      # A resized cell is legalized and rerouted like a new one
+      if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+        continue
+      }
+      dict unset before [$inst getName]
+      $inst setPlacementStatus PLACED
     }
     lappend added [$inst getName]
     foreach iterm [$inst getITerms] {
