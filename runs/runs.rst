@@ -389,3 +389,33 @@ cell area. Each run has its record in this folder.
      - 0
      - 5,609
      - signoff_bwl_channel_6.rst
+   * - top routing 7
+     - bwl_top
+     - routed, no ECO needed (second make signoff)
+     - +47.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,607
+     - make_signoff_2.rst
+   * - top sign-off 3
+     - bwl_top
+     - sign-off, FAIL (electrical, levels row; ir, drc tool rows; record)
+     - +47.8
+     - 0
+     - +4.7
+     -
+     - 1,857
+     - 3,607
+     - signoff_bwl_top_3.rst
+   * - own checks, round 3
+     - both
+     - flat timing, rules, strap drop, nested pins, scan shift, four-state
+     - +13.2 flat
+     - 0 flat
+     - -0.4 flat
+     -
+     -
+     -
+     - own_checks_round3.rst
