@@ -110,7 +110,7 @@ in for each:
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: installs the Python packages and runs `make ci` |
+| `.ci/run` | the test command: installs make if it is missing and the Python packages, and runs `make ci` |
 | `make ci` | sign-off of lock, design, bench, coverage and mutants; model self-test; channel through placement with the floorplan check; early sign-off of both levels |
 | `make top` | the channel to its routed views, then the top through placement |
 | `make DESIGN=bwl_top BLOCK_SOURCE=placed place` | the top placed from the channel's placed abstract, for an early look; its clock tree needs the routed views |
@@ -123,6 +123,7 @@ in for each:
 | `make nested-pins` | the partition's M4 on its SRAMs' pins, as the top's DRC sees it |
 | `make placed-ir` | the top placed from the channel's placed abstract, and its static drop before routing |
 | `formal/launch_proof.sh` | the proof that the top's first mutant survivor is equivalent (about 3 minutes) |
+| `formal/survivor_proof.sh` | the attempted proof that top survivors 96, 100 and 103 change no top port; its equivalence parts give no verdict within their hour (runs/mutants_round3.rst), so it fails |
 
 `build/` should be a link to a folder outside the checkout (for example
 under /var/cache), so that every CI and release run starts empty.
