@@ -268,8 +268,10 @@ its cause, and its run records give the figures before and after.
      - serious
      - The top's M6 straps meet every M9 strap, and the pdn stage counts
        the stacks in each region found from the partitions' outlines.
-     - runs/pdn_bwl_top_2.rst, ``make placed-ir``; top sign-off 2 reads
-       3.1%, now at the partitions' pins (open)
+     - runs/pdn_bwl_top_2.rst, ``make placed-ir``; top sign-off 4 reads
+       3.14% at the partitions' pins, where the drop analysis puts each
+       partition's current on one node a pin (open, tool row);
+       ``make strap-drop`` reads 0.096%
    * - P3
      - Two supply-to-signal shorts on M4 near the deskew register files,
        where the database holds no metal.
@@ -287,35 +289,39 @@ its cause, and its run records give the figures before and after.
        registers' latency spread after the split from 96 to 77 ps at
        placement (the -balance_levels flag given with it is obsolete and
        did nothing, runs/cts_top_ports_1.rst).
-     - channel sign-off 5 (hold +2.7 ps, skew 62 ps); top sign-off 2 (hold
-       -0.01 ps, and port skew 78.6 ps from the tree's path round the
-       partitions to the west strip, open)
+     - channel sign-off 7 (hold +3.4 ps, skew 71 ps); top sign-off 4 (hold
+       +9.9 ps, skew 52 ps, port skew 28.0 ps after the tree was built
+       without obstruction awareness and padded at its leaves,
+       runs/cts_top_ports_1.rst)
    * - P5
      - Clock-trunk wire below its layers in both levels, partly into the
        partition's clock pin on M5.
      - minor
      - The partition's clock pin is on M6. The rule report splits the
        remaining pieces into pin access and wire between cells.
-     - rule report, runs/trunk_wire_1.rst (open)
+     - rule report, runs/trunk_wire_1.rst; 100.2 um in the channel and
+       364.0 um at the top in own checks round 4 (open)
    * - P6
      - Signal slew over 320 ps on about 40 top pins after the full global
        route that follows repair.
      - serious
      - A second repair_design on that route's parasitics, with an
        incremental route of the nets it changes.
-     - top sign-off 2: 16 pins, from 43 (open)
+     - top sign-off 3 (46 pins, as the ECO did not run on slew); top
+       sign-off 4, 0 pins after the ECO that repairs on the extracted
+       parasitics (runs/make_signoff_3.rst)
    * - P7
      - One top clock pin at 73.3 ps on a leaf net of 51 x 32 um.
      - serious
      - Leaf nets split in 20 um tiles.
-     - top sign-off 2, 31.3 ps
+     - top sign-off 4, 27.4 ps
    * - P8
      - Channel VSS drop 0.62% at two trunk buffers on a row end cut by an
        SRAM halo.
      - serious
      - Buffers that drive buffers move 3 um clear of a macro's halo.
-     - channel sign-off 5: the buffers stood over the SRAM before
-       legalization, where the move did not reach them (open)
+     - channel sign-off 7, 0.35%, after the move was extended to buffers
+       placed over an SRAM
    * - P9
      - Four top mutants survived, judged unobservable by reading only.
      - minor
@@ -323,9 +329,22 @@ its cause, and its run records give the figures before and after.
        reset_sweep, 293 clk_dsp resets in mid-traffic, which the other
        three still pass: they change partition words only while out_valid
        is low, which the top shows as zeros.
-     - runs/mutants_round2.rst, ``formal/launch_proof.sh``
+     - runs/mutants_round2.rst, ``formal/launch_proof.sh``; the proof
+       attempt for 96, 100 and 103 gives no verdict within an hour
+       (runs/mutants_round3.rst, open)
    * - P10
      - ``make signoff`` had never run as one command from an empty build.
      - minor
      - It now runs every step and fails at the end with what failed.
-     - runs/make_signoff_1.rst (three stops, not yet one run)
+     - runs/make_signoff_2.rst and runs/make_signoff_3.rst, one run each
+       without a stop
+   * - P11
+     - Flat timing missed hold at SS by 1.3 ps from the port scan_in[16]
+       into u_bridge/acknowledge/SI, which the top's sign-off meets by
+       20.1 ps.
+     - minor
+     - None yet. The path is the same in both runs, and only its input
+       delay's reference differs: the flat run takes the partitions'
+       registers into the mean clock arrival, and launches the input 21.4
+       ps earlier than the top's own reference register does.
+     - own checks round 4 (open)

@@ -63,8 +63,11 @@ VDD and VSS pairs every 5.12 um. Sign-off's IR analysis takes every strap as
 an ideal supply, so the chip's bump map is not modelled, and a real map will
 read a larger drop. The IR limit of 3% per rail is shared as 0.5% inside a
 partition and 2.5% from the M9 straps to the partition pins and the top's
-own cells. Top sign-off 2 reads 3.14% on VDD at the pins of u_channel3,
-which is open. SRAM power in every figure is the assumed 1.5 mW per 1R1W
+own cells. Top sign-off 4 reads 3.14% on VDD at the pins of u_channel3,
+where the drop analysis puts each partition's current on one node a pin,
+and ``make strap-drop`` estimates 0.096% from the M9 straps to those pins
+with the current drawn along them. The top's IR drop is therefore not
+signed off. SRAM power in every figure is the assumed 1.5 mW per 1R1W
 macro and 2.0 mW per 128x64, so the IR figures are estimates.
 
 Clocks and resets
@@ -83,9 +86,9 @@ clk_reg    108 to 127 ps               68 to 81 ps
 =========  ==========================  ==========================
 
 These figures are the clock-tree paths of the functional models of top
-routing run 5. Sign-off reads a mean clk_dsp arrival of 392 ps at SS at the
-top's own registers (top sign-off 1), and 353 ps on top routing 6 (top
-sign-off 2), whose hand-off views have not been written yet. Both resets are asynchronous
+routing run 5. Sign-off reads a mean clk_dsp arrival of 399 ps at SS at the
+top's own registers on top routing 8 (top sign-off 4), whose hand-off views
+have not been written yet. Both resets are asynchronous
 active-low pins that are synchronized inside, and each domain can be reset
 alone.
 

@@ -419,3 +419,63 @@ cell area. Each run has its record in this folder.
      -
      -
      - own_checks_round3.rst
+   * - mutants, round 3
+     - bwl_top
+     - proof attempt for survivors 96, 100 and 103, no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_round3.rst
+   * - channel routing 6
+     - bwl_channel
+     - routed, hold ECO of 58 cells at the second try (third make signoff)
+     - +1.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 5,609
+     - make_signoff_3.rst
+   * - channel sign-off 7
+     - bwl_channel
+     - sign-off, PASS
+     - +1.0
+     - 0
+     - +3.4
+     -
+     - 0
+     - 5,609
+     - signoff_bwl_channel_7.rst
+   * - top routing 8
+     - bwl_top
+     - routed, ECO of 11 slew and 63 hold buffers (third make signoff)
+     - +56.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,616
+     - make_signoff_3.rst
+   * - top sign-off 4
+     - bwl_top
+     - sign-off, OPEN (ir, drc tool rows; record)
+     - +56.4
+     - 0
+     - +9.9
+     -
+     - 1,857
+     - 3,616
+     - signoff_bwl_top_4.rst
+   * - own checks, round 4
+     - both
+     - flat timing, rules, strap drop, nested pins, scan shift, four-state
+     - +13.2 flat
+     - 0 flat
+     - -1.3 flat (SS)
+     -
+     -
+     -
+     - own_checks_round4.rst

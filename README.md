@@ -11,17 +11,17 @@ the top `bwl_top`.
 
 ![bwl_top](runs/bwl_top_routed.png)
 
-**Status: not signed off.** Both levels were rebuilt from an empty build
-folder by `make signoff` (runs/make_signoff_1.rst), which stopped three times
-on the way and went on in the same folder after each fix, so it is not yet
-one uninterrupted run. The figures below come from that folder, at commit
-1bdc047 for the top and at f40ec0d and 7f0c3d6 for the channel's route and
-hold ECO. Every miss stands in `signoff/pending` with its figure and cause.
-The channel misses one DRC marker on its clock pin (fixed in f3ea1c7, not yet
-rebuilt) and its VSS drop (0.67%). The top passes LVS and clock-pin slew now,
-and misses setup by 10.9 ps on five input ports, port skew (78.6 ps against
-45.5), signal slew on 16 pins, IR drop (3.1%), the channel's verdict, and
-clock-trunk wire below its layers at both levels.
+**Status: not signed off.** One `make signoff` at commit be62c84 rebuilt
+both levels from an empty build folder without a stop
+(runs/make_signoff_3.rst). The channel gives SIGNOFF PASS. The top passes
+27 checks and fails none, and is OPEN on two rows of `signoff/pending` that
+start with `tool:` (IR drop and DRC, see below) and on its record, which a
+record run on the same database has since written to runs/signoff.csv. Two
+of the project's own checks fail: clock-trunk wire below its layers at both
+levels (100.2 um in the channel, 364.0 um at the top, against zero), and
+flat timing, by 1.3 ps of hold at SS on one scan input port whose budget the
+flat run counts from an earlier mean clock arrival than the top's sign-off
+does. Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
@@ -31,37 +31,37 @@ test, given in its commit message and its run record.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`):
-channel routing 4 and sign-off 5, top routing 6 and sign-off 2, all in the
-make signoff run of runs/make_signoff_1.rst, and the project's own checks on
-the same databases. IR and power figures rest on the assumed SRAM power, and
-every path through an SRAM uses its typical-only view, so those figures are
-estimates.
+channel routing 6 and sign-off 7, top routing 8 and sign-off 4, all in the
+make signoff run of runs/make_signoff_3.rst at commit be62c84, and the
+project's own checks on the same databases (own checks, round 4). IR and
+power figures rest on the assumed SRAM power, and every path through an
+SRAM uses its typical-only view, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +3.3 ps; top -10.9 ps on five adc_data inputs (open); flat -17.4 ps (open) | channel sign-off 5, top sign-off 2, flat timing |
-| clk_dsp, hold at FF | 8 ps uncertainty | channel +2.7 ps; top -0.01 ps on one endpoint (open); flat -2.3 ps across the partition boundary (open) | channel sign-off 5, top sign-off 2, flat timing |
-| scan shift at 100 MHz | both clocks | setup +6.66 ns channel, hold as in function | channel sign-off 5, top sign-off 2 |
+| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +1.0 ps; top +56.4 ps; flat +13.2 ps | channel sign-off 7, top sign-off 4, flat timing |
+| clk_dsp, hold at FF | 8 ps uncertainty | channel +3.4 ps; top +9.9 ps; flat +3.4 ps at FF, and -1.3 ps at SS on one scan input port (open, see status) | channel sign-off 7, top sign-off 4, flat timing |
+| scan shift at 100 MHz | both clocks | setup +6.65 ns channel; top +82 ps on a crossing path bound to 909 ps; hold as in function | channel sign-off 7, top sign-off 4 |
 | throughput | 8 samples in and out per channel per cycle | 8 in every bench run | bench, `samples_per_cycle` |
 | limiter-off latency | at most 6 cycles | 5 cycles | bench, `bypass_latency_cycles` |
-| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,088 placed a partition and 22,108 top | first synthesis, channel sign-off 5, top sign-off 2 |
+| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,218 placed a partition and 23,771 top | first synthesis, channel sign-off 7, top sign-off 4 |
 | SRAMs | 36 planned; 32 at three lanes | 6 a partition, 8 top, 32 | first synthesis |
-| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top routing 6 |
+| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top routing 8 |
 | partition utilization at start | 53% | 52.97% | channel place 1 |
 | channels between partitions | at most 12 um | 11.84 to 11.89 um | floorplan check |
 | layers | partition M1-M6, top M1-M7, M8/M9 power | as specified | routing check |
-| SLVT share | at most 32% | channel 21.1%, top 0% | rule report |
-| clock-pin slew | 60 ps at TT | channel 35.4 ps, top 31.3 ps | channel sign-off 5, top sign-off 2 |
-| port skew | 5% of the period (45.5 ps) | channel 29.9 ps; top 78.6 ps at the adc capture registers (open) | channel sign-off 5, top sign-off 2 |
-| static IR drop | 0.5% partition, 2.5% top | channel 0.67% (open), top 3.14% (open); placed top 0.71% at its cells (estimate) | channel sign-off 5, top sign-off 2, make placed-ir |
-| DRC, LVS | no class beyond a stock block's | channel 1 marker on its clock pin (open, fixed after the run); top 2,048 M4.W.3 markers (open); LVS clean at both levels | channel sign-off 5, top sign-off 2 |
-| clock trunks below their layers | 0 | channel 103.9 um, top 318.1 um (open) | rule report |
+| SLVT share | at most 32% | channel 21.0%, top 0% | rule report |
+| clock-pin slew | 60 ps at TT | channel 35.9 ps, top 27.4 ps | channel sign-off 7, top sign-off 4 |
+| port skew | 5% of the period (45.5 ps) | channel 31.9 ps, top 28.0 ps | channel sign-off 7, top sign-off 4 |
+| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.14% in sign-off (open, tool row), 0.096% from the M9 straps to the partition pins by `make strap-drop` (estimate) | channel sign-off 7, top sign-off 4, strap drop |
+| DRC, LVS | no class beyond a stock block's | channel 0; top 1,857 M4.W.3 markers on the partition's SRAM pins (open, tool row), every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 7, top sign-off 4, nested pins |
+| clock trunks below their layers | 0 | channel 100.2 um, top 364.0 um (open) | rule report |
 | padding violations | 0 | 0 at both levels | rule report |
 | reserved M7 tracks | 25% in even stripes | 25.95% (1,785 of 6,878 tracks, 85 stripes) | rule report, floorplan check |
 | keep-out 25 x 25 um | no cells, no wire below M8 | 0 shapes, 0 cells | rule report, floorplan check |
 | scan chains | balanced, each ending near its port | 16 of 1,323 to 1,325 flops, 3 of 1,317 to 1,318, 1 of 155; every chain shifts | floorplan check, scan shift |
-| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent | top sign-off 2, runs/mutants_round2.rst |
-| power | none given | 54.7 mW a channel, 295.8 mW in all (estimate) | channel sign-off 5, top sign-off 2 |
+| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 4 |
+| power | none given | 54.7 mW a channel, 299.3 mW in all (estimate) | channel sign-off 7, top sign-off 4 |
 
 ## Layout of the repository
 
