@@ -46,3 +46,21 @@ power, macros, lvs, exceptions, clocks, constrained, sdc, routing, levels
 and goals pass. The mutants check keeps its survivors 1, 96, 100 and 103
 (96.7% of all, 85% of control mutants). runs/mutants_round3.rst records the
 attempt to prove the last three.
+
+Record run
+----------
+
+With every top check passing but the two tool rows, the top's figures were
+written from a second checkout of be62c84 in the same build folder, on the
+same database, while the make run went on with its own checks::
+
+  $ signoff run signoff/bwl_top.toml --record -j 6 --out build/signoff/bwl_top_record
+  FAIL  record       0 of 1 items passed
+        fail pending/*: nothing fails under the pending row bwl_top:record: remove the row
+        note: 17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL bwl_top (not signed off): 27 passed; failed: record; open: ir, drc
+
+Every other check gave what the make run gave. runs/signoff.csv now holds
+the top's 17 figures, and the pending row for the record is removed, so the
+next ``make signoff`` at this database is expected to end OPEN on the two
+tool rows alone. That run has not been made.
