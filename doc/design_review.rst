@@ -343,8 +343,9 @@ its cause, and its run records give the figures before and after.
        into u_bridge/acknowledge/SI, which the top's sign-off meets by
        20.1 ps.
      - minor
-     - None yet. The path is the same in both runs, and only its input
-       delay's reference differs: the flat run takes the partitions'
-       registers into the mean clock arrival, and launches the input 21.4
-       ps earlier than the top's own reference register does.
-     - own checks round 4 (open)
+     - The path is the same in both runs, and only its input delay's
+       reference differed: the flat run took the partitions' registers into
+       the mean clock arrival, and launched the input 21.4 ps earlier than
+       the top's own reference register does. The flat check now leaves
+       them out, as the top's sign-off does.
+     - own checks round 4 (rerun of flat timing, hold +13.7 ps at SS)

@@ -174,3 +174,11 @@ on SRAM pins, PASS. Its first version took an edge on a pin's own end as off
 the pin (104 such edges, at the register files' pin ends); such an edge is
 the pin's own once the two merge, so the pins are now grown by 1 nm for the
 test.
+
+Flat timing now counts port budgets from the top's own registers, as the
+top's sign-off does, and stops if the SDC does not source the budget helper
+that it amends. On a scratch copy of the functional SDC in which the helper's
+source line was replaced by a plain at_mean_arrival procedure, on the
+routed databases of the third make signoff::
+
+  FAIL: the SDC did not source the port budget helper

@@ -479,3 +479,13 @@ cell area. Each run has its record in this folder.
      -
      -
      - own_checks_round4.rst
+   * - flat timing, corrected reference
+     - both
+     - flat timing on the third make signoff's databases, budgets from the top's own registers
+     - +13.2 flat
+     - 0 flat
+     - +3.4 flat (+13.7 at SS)
+     -
+     -
+     -
+     - own_checks_round4.rst

@@ -75,7 +75,35 @@ set ideal [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS)}]
 if {!$ideal} {
   set ::clock_tree_built 1
 }
+
+# Port budgets count from the top's own registers, as in the top's sign-off,
+# where the partitions are macros and stay out of the mean clock arrival.
+# The flat netlist shows their 21,192 registers, which moved the reference
+# 21.4 ps earlier. So once the SDC has sourced the budget helper, its
+# register list drops every clock pin inside a partition.
+proc partition_free_latencies {command code result operation} {
+  if {[lindex $command 1] ne "/opt/signoff/sdc.tcl" || [info commands ::clock_arrival::all_latencies] ne ""} {
+    return
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {![string match {u_channel[0-3]/*} [sta::get_full_name $pin]]} {
+          dict set kept $clock $pin $corners
+        }
+      }
+    }
+    return $kept
+  }
+}
+trace add execution source leave partition_free_latencies
 read_sdc constraints/bwl_top.$mode.sdc
+trace remove execution source leave partition_free_latencies
+if {[info commands ::clock_arrival::all_latencies] eq ""} {
+  fail "the SDC did not source the port budget helper"
+}
 
 # The partition's memories have a typical view only, as in its own constraints
 foreach macro {fakeregfile_32x46 fakeram7_128x64} {

@@ -16,12 +16,14 @@ both levels from an empty build folder without a stop
 (runs/make_signoff_3.rst). The channel gives SIGNOFF PASS. The top passes
 27 checks and fails none, and is OPEN on two rows of `signoff/pending` that
 start with `tool:` (IR drop and DRC, see below) and on its record, which a
-record run on the same database has since written to runs/signoff.csv. Two
-of the project's own checks fail: clock-trunk wire below its layers at both
-levels (100.2 um in the channel, 364.0 um at the top, against zero), and
-flat timing, by 1.3 ps of hold at SS on one scan input port whose budget the
-flat run counts from an earlier mean clock arrival than the top's sign-off
-does. Every miss stands in `signoff/pending` with its figure and cause.
+record run on the same database has since written to runs/signoff.csv. One
+of the project's own checks fails: clock-trunk wire below its layers at both
+levels (100.2 um in the channel, 364.0 um at the top, against zero). Flat
+timing missed hold at SS by 1.3 ps on one scan input port in that run,
+because it counted port budgets from a reference that included the
+partitions' registers. Corrected to the top's own registers at commit
+6c5b1d0 and run again on the same databases, it passes in every mode and
+corner. Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
@@ -40,7 +42,7 @@ SRAM uses its typical-only view, so those figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +1.0 ps; top +56.4 ps; flat +13.2 ps | channel sign-off 7, top sign-off 4, flat timing |
-| clk_dsp, hold at FF | 8 ps uncertainty | channel +3.4 ps; top +9.9 ps; flat +3.4 ps at FF, and -1.3 ps at SS on one scan input port (open, see status) | channel sign-off 7, top sign-off 4, flat timing |
+| clk_dsp, hold at FF | 8 ps uncertainty | channel +3.4 ps; top +9.9 ps; flat +3.4 ps (+13.7 ps at SS with the corrected budget reference) | channel sign-off 7, top sign-off 4, flat timing |
 | scan shift at 100 MHz | both clocks | setup +6.65 ns channel; top +82 ps on a crossing path bound to 909 ps; hold as in function | channel sign-off 7, top sign-off 4 |
 | throughput | 8 samples in and out per channel per cycle | 8 in every bench run | bench, `samples_per_cycle` |
 | limiter-off latency | at most 6 cycles | 5 cycles | bench, `bypass_latency_cycles` |
