@@ -22,7 +22,7 @@ levels (100.2 um in the channel, 364.0 um at the top, against zero). Flat
 timing missed hold at SS by 1.3 ps on one scan input port in that run,
 because it counted port budgets from a reference that included the
 partitions' registers. Corrected to the top's own registers at commit
-6c5b1d0 and run again on the same databases, it passes in every mode and
+241279c and run again on the same databases, it passes in every mode and
 corner. Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
