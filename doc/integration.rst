@@ -81,14 +81,14 @@ insertion delay, so the chip's clock tree must balance against it:
 =========  ==========================  ==========================
 clock      SS (min to max, rise)       FF (min to max, rise)
 =========  ==========================  ==========================
-clk_dsp    102 to 467 ps               64 to 301 ps
-clk_reg    108 to 127 ps               68 to 81 ps
+clk_dsp    126 to 427 ps               80 to 281 ps
+clk_reg    111 to 128 ps               69 to 80 ps
 =========  ==========================  ==========================
 
 These figures are the clock-tree paths of the functional models of top
-routing run 5. Sign-off reads a mean clk_dsp arrival of 399 ps at SS at the
-top's own registers on top routing 8 (top sign-off 4), whose hand-off views
-have not been written yet. Both resets are asynchronous
+routing 8, written by ``make DESIGN=bwl_top handoff`` from the third make
+signoff's database. Sign-off reads a mean clk_dsp arrival of 399 ps at SS at
+the top's own registers (top sign-off 4). Both resets are asynchronous
 active-low pins that are synchronized inside, and each domain can be reset
 alone.
 

@@ -63,10 +63,10 @@ inside the design at SS being +13.7 ps (u_channel3 interpolator
 history[6]/SI) and the worst across a partition boundary +15.0 ps.
 
 The flat check now leaves the partitions' registers out of the mean, as the
-top's sign-off does: once the SDC has sourced the budget helper, the helper's
-register list drops every clock pin under u_channel0 to u_channel3. We ran
-the corrected script on the same databases and netlists, outside the make
-run, and every mode and corner passes::
+top's sign-off does: once the SDC has sourced the budget helper, the
+helper's register list drops every clock pin under u_channel0 to u_channel3.
+We ran the corrected script (commit 241279c) on the same databases and
+netlists, outside the make run, and every mode and corner passes::
 
   mode   corner parasitics clocks        setup (ps)     TNS (ps)    hold (ps)
   func   slow   SPEF       propagated          13.2          0.0         13.7
@@ -80,4 +80,7 @@ from +318.0 to +331.4 ps, on a port path too. The check's new guard was seen
 to fail once (runs/checks_fail_once.rst). A full ``make signoff`` with the
 corrected script has not been run.
 
-Not run in this round: a full make signoff with the corrected flat check.
+The top's hand-off views were written on the same database after the make
+run (``make DESIGN=bwl_top handoff``), which ends with a failure because the
+rule report fails, after writing every file. Not run in this round: a full
+make signoff with the corrected flat check.
