@@ -74,8 +74,8 @@ netlists, outside the make run, and every mode and corner passes::
   shift  slow   SPEF       propagated          82.5          0.0         15.0
   shift  fast   SPEF       propagated         460.4          0.0          4.7
 
-The worst hold at SS is now the interpolator path above, and the scan input
-path has the +20.1 ps that the top's sign-off gives it. Setup at FF moved
+The worst hold at SS is now the interpolator path above, so the scan input
+path has at least +13.7 ps (its own slack was not reported in this run). Setup at FF moved
 from +318.0 to +331.4 ps, on a port path too. The check's new guard was seen
 to fail once (runs/checks_fail_once.rst). A full ``make signoff`` with the
 corrected script has not been run.
