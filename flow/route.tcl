@@ -239,8 +239,10 @@ if {$start eq "eco"} {
   # The legalizer keeps no padding around fixed cells, so a new buffer could
   # close a padded neighbour's pin access (DRT-1231 ten minutes into routing).
   # The new buffers carry the site of padding themselves.
+  # find_instance takes the database's names with their escaped brackets,
+  # which get_cells does not match (STA-0349 on 26 of 74 top cells)
   if {[llength $added]} {
-    set_placement_padding -instances [get_cells $added] -left 1 -right 1
+    set_placement_padding -instances [lmap name $added {sta::find_instance $name}] -left 1 -right 1
   }
   detailed_placement
   dict for {name status} $before {

@@ -59,5 +59,7 @@ top cells, since ``get_cells`` did not find names with escaped brackets::
   [WARNING STA-0349] instance 'gen_lane\\[1\\].u_output/load_slew11243' not found.
 
 The router still finished with 0 violations, so nothing came of it in this
-run. The script was left as it is so that the run can be repeated at this
-commit.
+run. The stage now takes each new cell by sta::find_instance, which accepts
+the database's names as they are; a scratch session on this run's top
+database set the padding on load_slew11243 that way without an error. No
+make run has used the corrected stage yet.
