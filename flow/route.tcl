@@ -310,8 +310,13 @@ if {$slow_wns < -45} {
 }
 
 # The ECO keeps the trunks' wires, and reroutes only what it touched
+# A level's route file may add a step that moves lifted guides off blocked
+# tracks (the top's does)
 if {$start ne "eco"} {
   lift_trunk_guides $trunk_layer $::env(MAX_ROUTING_LAYER)
+  if {[info procs move_trunk_guides_to_free_tracks] ne ""} {
+    move_trunk_guides_to_free_tracks $trunk_layer $::env(MAX_ROUTING_LAYER)
+  }
 }
 
 set_thread_count 8
