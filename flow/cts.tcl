@@ -310,6 +310,19 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Trunk buffers off the reserved M7 stripes, at levels that reserve them
+if {[llength [env_list RESERVED_M7]]} {
+  source $::env(FLOW_DIR)/clock_pins.tcl
+  set pinned [clock_pins_off_stripes]
+  detailed_placement
+  foreach inst $pinned {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  puts "trunk input pins under a reserved stripe after legalization: [clock_pins_under_stripes]"
+  estimate_parasitics -placement
+}
+
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -format end -group_path_count 10
   report_checks -path_delay min -scenes $scene -format end -group_path_count 10

@@ -208,3 +208,46 @@ proc hold_margin {} {
   }
   return 5
 }
+
+# Trunk nets, as the rule report counts them: reached from a clock port
+# through buffers, inverters, delay cells and clock gates, driving only such
+# cells or the clock pins of hardened blocks
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [string match clk* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set trunks {}
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock] || ![string match clk* [[$iterm getMTerm] getName]]} {
+        set trunk 0
+      }
+    }
+    if {$trunk} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}

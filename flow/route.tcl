@@ -44,49 +44,8 @@ set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.05
 # trunk segments on M2 to M4 (10 nets), most where the extra iterations that
 # remove overflow ripped them up. Before detailed routing each such segment of
 # a trunk net moves to the clock layer of its direction, with a stack of via
-# guides at both ends. Trunk nets are those that the rule report counts:
-# reached from a clock port through buffers, inverters, delay cells and clock
-# gates, driving only such cells or the clock pins of hardened blocks.
-proc trunk_nets {} {
-  set block [ord::get_db_block]
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [string match clk* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      lappend queue [$bterm getNet]
-    }
-  }
-  set trunks {}
-  set seen {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set trunk 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
-          }
-        }
-      } elseif {![[$inst getMaster] isBlock] || ![string match clk* [[$iterm getMTerm] getName]]} {
-        set trunk 0
-      }
-    }
-    if {$trunk} {
-      lappend trunks $net
-    }
-  }
-  return $trunks
-}
-
+# guides at both ends. Trunk nets are those that the rule report counts
+# (trunk_nets in flow/load.tcl).
 proc lift_trunk_guides {low high} {
   set tech [ord::get_db_tech]
   set low_level [[$tech findLayer $low] getRoutingLevel]

@@ -1,13 +1,38 @@
 Clock-trunk wire below its layers: lifted guides on blocked tracks
 ==================================================================
 
+The top's attempts at its trunk wire below M6 (runs/trunk_wire_1.rst has
+the channel's):
+
+==========================================  ==============  ===============================
+attempt                                     top             where
+==========================================  ==============  ===============================
+1. trunk guides lifted to the clock         116.0 um in 14  top routing 5 (runs/
+   layers before detailed routing           of 59 nets      route_bwl_top_3.rst), after
+                                                            its ECO
+2. partition clock pin on M6, reached       318.1 um in 33  first make signoff (runs/
+   through a window in the top's M6         of 92 nets      own_checks_round2.rst); the
+   blockage                                                 tree had grown to 92 trunk nets
+3. lifted guides moved to free tracks       178.1 um in 71  copy of the third make
+   (below)                                  of 533 nets,    signoff's global route
+                                            before the ECO
+4. and trunk buffers moved off the          97.5 um in 63   copy of the third make
+   reserved M7 stripes (below)              of 533 nets,    signoff's tree
+                                            before the ECO
+==========================================  ==============  ===============================
+
+The third make signoff, with attempts 1 and 2 and the leaf padding of
+runs/cts_top_ports_1.rst (533 trunk nets), read 364.0 um after its ECO and
+373.3 um before it.
+
 Cause
 -----
 
 The rule report of the third make signoff counted 364.0 um of trunk wire
 below M6 at the top (76 of 533 trunk nets) and 100.2 um below M5 in the
-channel. A listing of every low piece of the top's routed database, with its
-layer, box and the reserved M7 stripes, showed that the long pieces are
+channel. A listing of every low piece of the top's routed database
+(scripts/trunk_pieces.tcl), with its layer, box and the reserved M7
+stripes, showed that the long pieces are
 vertical runs on M5 under a reserved M7 stripe: x 389.3 to 389.6 beside the
 partitions' east edge (stripe x 388.85 to 390.19, 15.4 um on
 clknet_3_1_1_clk_dsp_regs, 9.8 um on clknet_3_6_1_clk_dsp_regs) and x 5.5 in
@@ -21,8 +46,8 @@ M7 in the same cells, and there a stripe covers every M7 track. The
 detailed router then had no track in the guide and ran the segment on M5,
 as the global router had laid it.
 
-Attempt 4 (top), 1 (for this cause)
------------------------------------
+Attempt 3 (top): guides moved to free tracks
+--------------------------------------------
 
 After the lift, each trunk guide on M6 or M7 whose cells hold no free track
 of its layer moves to the nearest cells that hold one, with a bridge guide on
@@ -66,5 +91,53 @@ at leaf-buffer pins. The first is the placement-level cause that
 runs/trunk_wire_1.rst names: buffers to be placed with their pin under a
 free track.
 
-Not read in the trial: the ECO, sign-off and the rule report after the ECO,
-which come from the next make signoff.
+Not read in the trial: the ECO, sign-off and the rule report after the ECO.
+The fourth make signoff (runs/make_signoff_4.rst) is the first make run with
+this step.
+
+Attempt 4 (top): trunk buffers off the stripes
+----------------------------------------------
+
+After the tree's last legalization, each cell whose input pin on a trunk net
+lies within a reserved M7 stripe, or within 0.1 um of one, moves along its
+row to the nearer side of the stripe where the pin clears it by 0.1 um, past
+any fixed cell, and stays fixed while the legalizer makes room
+(flow/clock_pins.tcl, called by flow/cts.tcl at levels with reserved
+stripes, so not in the channel).
+
+Trial: the tree database (4_cts.odb) of the third make signoff, the step and
+the legalizer, then the whole route stage of flow/route.tcl with the guide
+move of attempt 4, at 4 threads (48 min of detailed routing), then
+flow/finish.tcl. Figures before the ECO:
+
+==================================  ==============  ==============  ==============
+figure                              third make      attempt 3       attempt 4
+                                    signoff         (guide move)    (and buffers
+                                                                    moved)
+==================================  ==============  ==============  ==============
+buffers moved, pins left under      n/a             n/a             303, 4
+  a stripe
+guides lifted                       331             331             190
+guides moved to free tracks         n/a             133             60
+trunk wire below M6                 373.3 um        178.1 um        97.5 um
+  (pin access, between cells)       (144.5, 228.9)  (66.5, 111.6)   (62.4, 35.1)
+nets with low pieces                78              71              63
+longest                             62.9 um         17.4 um         6.0 um
+router violations                   0               0               0
+SS setup, FF hold                   +47.8, +4.7 ps  +48.1, +4.3 ps  +69.4, +3.1 ps
+slew, load, fanout violators (SS)   66              74              47
+==================================  ==============  ==============  ==============
+
+With the buffers off the stripes the global router laid fewer trunk segments
+below M6 (190 lifted against 331), and what is left is mostly short: 26
+pieces on M2 and 22 on M3 of 1.0 to 1.5 um at leaf-buffer pins, 16 on M5,
+the longest 6.0 um on clknet_4_13__leaf_clk_dsp_regs.
+
+flow/cts.tcl with the step then ran on the same placed top (the whole
+clock-tree stage, 4 threads): 303 buffers moved and 4 pins under a stripe,
+as in the trial, with +99.2 ps of setup at SS and +11.6 ps of hold at FF on
+placement parasitics. Its database is not byte-equal to the trial's, whose
+tree came from the make run at 8 threads; it was not routed.
+
+No make run has used this step yet: the fourth make signoff started at
+8b94c88, before it was written.
