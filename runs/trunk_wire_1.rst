@@ -25,6 +25,12 @@ none (routing run 2)                           235.6 um     channel routing run 
 3. guides of via cells without a pin of the    82.0 um      a copy of that channel's
    net lifted too, and via guides down from    (32.8 and    global route, detailed
    the clock layers only at ends with a pin    49.2)        route with 6 threads
+4. lifted guides moved to free tracks, as at   55.8 um      a copy of the third make
+   the top (runs/trunk_wire_2.rst); not taken  (16.1 and    signoff's global route,
+   into the channel's flow, since setup at SS  39.7),       3 threads
+   went from +2.0 ps to -4.1 ps                against 94.4
+                                               before that
+                                               run's ECO
 =============================================  ===========  ==========================
 
 The third attempt changed almost nothing, so the guides are not what puts the
