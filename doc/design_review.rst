@@ -268,7 +268,7 @@ its cause, and its run records give the figures before and after.
      - serious
      - The top's M6 straps meet every M9 strap, and the pdn stage counts
        the stacks in each region found from the partitions' outlines.
-     - runs/pdn_bwl_top_2.rst, ``make placed-ir``; top sign-off 4 reads
+     - runs/pdn_bwl_top_2.rst, ``make placed-ir``; top sign-off 5 reads
        3.14% at the partitions' pins, where the drop analysis puts each
        partition's current on one node a pin (open, tool row);
        ``make strap-drop`` reads 0.096%
@@ -289,8 +289,8 @@ its cause, and its run records give the figures before and after.
        registers' latency spread after the split from 96 to 77 ps at
        placement (the -balance_levels flag given with it is obsolete and
        did nothing, runs/cts_top_ports_1.rst).
-     - channel sign-off 7 (hold +3.4 ps, skew 71 ps); top sign-off 4 (hold
-       +9.9 ps, skew 52 ps, port skew 28.0 ps after the tree was built
+     - channel sign-off 8 (hold +3.4 ps, skew 71 ps); top sign-off 5 (hold
+       +8.9 ps, skew 53 ps, port skew 27.9 ps after the tree was built
        without obstruction awareness and padded at its leaves,
        runs/cts_top_ports_1.rst)
    * - P5
@@ -298,9 +298,15 @@ its cause, and its run records give the figures before and after.
        partition's clock pin on M5.
      - minor
      - The partition's clock pin is on M6. The rule report splits the
-       remaining pieces into pin access and wire between cells.
-     - rule report, runs/trunk_wire_1.rst; 100.2 um in the channel and
-       364.0 um at the top in own checks round 4 (open)
+       remaining pieces into pin access and wire between cells. At the top,
+       lifted trunk guides that land on tracks covered by a reserved M7
+       stripe or the M6 straps move to the nearest free tracks, and trunk
+       buffers move off the stripes (runs/trunk_wire_2.rst).
+     - rule report, runs/trunk_wire_1.rst and runs/trunk_wire_2.rst; 100.2
+       um in the channel and 181.9 um at the top in own checks round 5,
+       against 364.0 um at the top in round 4 (open); 97.5 um at the top
+       before the ECO on a copy with the buffer move, which no make run has
+       used yet
    * - P6
      - Signal slew over 320 ps on about 40 top pins after the full global
        route that follows repair.
@@ -314,7 +320,7 @@ its cause, and its run records give the figures before and after.
      - One top clock pin at 73.3 ps on a leaf net of 51 x 32 um.
      - serious
      - Leaf nets split in 20 um tiles.
-     - top sign-off 4, 27.4 ps
+     - top sign-off 5, 27.5 ps
    * - P8
      - Channel VSS drop 0.62% at two trunk buffers on a row end cut by an
        SRAM halo.
@@ -348,4 +354,5 @@ its cause, and its run records give the figures before and after.
        the mean clock arrival, and launched the input 21.4 ps earlier than
        the top's own reference register does. The flat check now leaves
        them out, as the top's sign-off does.
-     - own checks round 4 (rerun of flat timing, hold +13.7 ps at SS)
+     - own checks round 4 (rerun of flat timing, hold +13.7 ps at SS);
+       own checks round 5, the same figures inside the fourth make signoff

@@ -489,3 +489,73 @@ cell area. Each run has its record in this folder.
      -
      -
      - own_checks_round4.rst
+   * - trunk guide move trial
+     - both
+     - lifted trunk guides moved to free tracks, detailed route on copies of the third make signoff's global routes, before the ECO (top 178.1 um, channel 55.8 um of trunk wire)
+     - +48.1 top, -4.1 channel
+     - 0 top, -6.3 channel
+     - +4.3 top, -3.7 channel
+     -
+     - 0
+     -
+     - trunk_wire_2.rst
+   * - trunk buffer trial
+     - bwl_top
+     - trunk buffers off the reserved M7 stripes and the guide move, route stage on a copy of the third make signoff's tree, before the ECO (97.5 um of trunk wire)
+     - +69.4
+     - 0
+     - +3.1
+     -
+     - 0
+     -
+     - trunk_wire_2.rst
+   * - channel routing 7
+     - bwl_channel
+     - routed, hold ECO at the second try (fourth make signoff)
+     - +1.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 5,609
+     - make_signoff_4.rst
+   * - channel sign-off 8
+     - bwl_channel
+     - sign-off, PASS
+     - +1.0
+     - 0
+     - +3.4
+     -
+     - 0
+     - 5,609
+     - signoff_bwl_channel_8.rst
+   * - top routing 9
+     - bwl_top
+     - routed with the guide move, ECO of 12 slew and 54 hold buffers (fourth make signoff)
+     - +49.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,615
+     - make_signoff_4.rst
+   * - top sign-off 5
+     - bwl_top
+     - sign-off, OPEN (ir, drc tool rows)
+     - +49.0
+     - 0
+     - +8.9
+     -
+     - 1,857
+     - 3,615
+     - signoff_bwl_top_5.rst
+   * - own checks, round 5
+     - both
+     - flat timing, rules, strap drop, nested pins, scan shift, four-state
+     - +13.2 flat
+     - 0 flat
+     - +3.4 flat
+     -
+     -
+     -
+     - own_checks_round5.rst
