@@ -304,9 +304,9 @@ its cause, and its run records give the figures before and after.
        buffers move off the stripes (runs/trunk_wire_2.rst).
      - rule report, runs/trunk_wire_1.rst and runs/trunk_wire_2.rst; 100.2
        um in the channel and 181.9 um at the top in own checks round 5,
-       against 364.0 um at the top in round 4 (open); 97.5 um at the top
-       before the ECO on a copy with the buffer move, which no make run has
-       used yet
+       against 364.0 um at the top in round 4 (open); 92.4 um at the top
+       after the ECO with the buffer move, on a copy of that build, which no
+       make run has used yet
    * - P6
      - Signal slew over 320 ps on about 40 top pins after the full global
        route that follows repair.

@@ -559,3 +559,13 @@ cell area. Each run has its record in this folder.
      -
      -
      - own_checks_round5.rst
+   * - top routing 10 (copy)
+     - bwl_top
+     - tree, route and ECO with the guide move and the trunk buffers off the stripes, at 26c7b59 on a copy of the fourth make signoff's build (92.4 um of trunk wire)
+     - +61.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     -
+     - trunk_wire_2.rst

@@ -141,3 +141,34 @@ tree came from the make run at 8 threads; it was not routed.
 
 No make run has used this step yet: the fourth make signoff started at
 8b94c88, before it was written.
+
+The flow at 26c7b59 (attempts 3 and 4), top stages on a copy
+---------------------------------------------------------------
+
+The top's stages from the tree on ran as flow/project.mk runs them
+(flow/cts.tcl, flow/route.tcl, flow/finish.tcl, the ECO and finish again),
+at 8 threads, on a copy of the fourth make signoff's build folder (its
+placed top and routed channel views), from a clone at 26c7b59. This is not
+a make run from an empty folder, and no sign-off ran on it.
+
+==================================  ==============  ==============
+figure                              fourth make     this run
+                                    signoff
+==================================  ==============  ==============
+buffers moved, pins left under      n/a             303, 4
+  a stripe
+guides lifted, moved                331, 133        190, 60
+trunk wire below M6, before ECO     184.5 um        94.7 um
+trunk wire below M6, after ECO      181.9 um        92.4 um
+  (pin access, between cells)       (63.0, 119.0)   (65.0, 27.4)
+nets with low pieces                73              62
+longest                             24.9 um         6.1 um
+router violations                   0               0
+ECO buffers (slew and wire, hold)   12, 54          8, 67
+SS setup, FF hold after the ECO     +49.0, +8.9 ps  +61.8, +9.4 ps
+slew, load, fanout violators        0               0
+==================================  ==============  ==============
+
+What is left is pin access: 24 pieces on M2 and 24 on M3 of 1.0 to 1.5 um
+at leaf-buffer pins, and 14 on M5, the longest 6.1 um on
+clknet_4_13__leaf_clk_dsp_regs.

@@ -22,8 +22,9 @@ clock-trunk wire below its layers at both levels (100.2 um in the channel,
 its attempts. The top's figure is down from 364.0 um in the third make
 signoff, since its lifted trunk guides now move to free tracks. A further
 step, trunk buffers moved off the reserved M7 stripes, is in the flow since
-commit 1c64ec6 and read 97.5 um on a copy before the ECO
-(runs/trunk_wire_2.rst); no make run has used it yet.
+commit 1c64ec6. The top's stages from the tree on, run with it on a copy of
+that build, read 92.4 um after the ECO (runs/trunk_wire_2.rst); no make run
+from an empty folder has used it yet.
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
