@@ -268,7 +268,7 @@ its cause, and its run records give the figures before and after.
      - serious
      - The top's M6 straps meet every M9 strap, and the pdn stage counts
        the stacks in each region found from the partitions' outlines.
-     - runs/pdn_bwl_top_2.rst, ``make placed-ir``; top sign-off 5 reads
+     - runs/pdn_bwl_top_2.rst, ``make placed-ir``; top sign-off 6 reads
        3.14% at the partitions' pins, where the drop analysis puts each
        partition's current on one node a pin (open, tool row);
        ``make strap-drop`` reads 0.096%
@@ -289,8 +289,8 @@ its cause, and its run records give the figures before and after.
        registers' latency spread after the split from 96 to 77 ps at
        placement (the -balance_levels flag given with it is obsolete and
        did nothing, runs/cts_top_ports_1.rst).
-     - channel sign-off 8 (hold +3.4 ps, skew 71 ps); top sign-off 5 (hold
-       +8.9 ps, skew 53 ps, port skew 27.9 ps after the tree was built
+     - channel sign-off 9 (hold +3.4 ps, skew 71 ps); top sign-off 6 (hold
+       +9.4 ps, skew 51 ps, port skew 27.6 ps after the tree was built
        without obstruction awareness and padded at its leaves,
        runs/cts_top_ports_1.rst)
    * - P5
@@ -303,10 +303,10 @@ its cause, and its run records give the figures before and after.
        stripe or the M6 straps move to the nearest free tracks, and trunk
        buffers move off the stripes (runs/trunk_wire_2.rst).
      - rule report, runs/trunk_wire_1.rst and runs/trunk_wire_2.rst; 100.2
-       um in the channel and 181.9 um at the top in own checks round 5,
-       against 364.0 um at the top in round 4 (open); 92.4 um at the top
-       after the ECO with the buffer move, on a copy of that build, which no
-       make run has used yet
+       um in the channel and 92.4 um at the top in own checks round 6 (the
+       fifth make signoff, with the buffer move), against 181.9 um at the
+       top in round 5 and 364.0 um in round 4 (open, four attempts at each
+       level)
    * - P6
      - Signal slew over 320 ps on about 40 top pins after the full global
        route that follows repair.
@@ -320,7 +320,7 @@ its cause, and its run records give the figures before and after.
      - One top clock pin at 73.3 ps on a leaf net of 51 x 32 um.
      - serious
      - Leaf nets split in 20 um tiles.
-     - top sign-off 5, 27.5 ps
+     - top sign-off 6, 26.9 ps
    * - P8
      - Channel VSS drop 0.62% at two trunk buffers on a row end cut by an
        SRAM halo.
@@ -336,13 +336,13 @@ its cause, and its run records give the figures before and after.
        three still pass: they change partition words only while out_valid
        is low, which the top shows as zeros.
      - runs/mutants_round2.rst, ``formal/launch_proof.sh``; the proof
-       attempt for 96, 100 and 103 gives no verdict within an hour
-       (runs/mutants_round3.rst, open)
+       attempt for 96, 100 and 103 gives no verdict within an hour, nor
+       its channel jobs within 9,000 s (runs/mutants_round3.rst, open)
    * - P10
      - ``make signoff`` had never run as one command from an empty build.
      - minor
      - It now runs every step and fails at the end with what failed.
-     - runs/make_signoff_2.rst and runs/make_signoff_3.rst, one run each
+     - runs/make_signoff_2.rst to runs/make_signoff_5.rst, one run each
        without a stop
    * - P11
      - Flat timing missed hold at SS by 1.3 ps from the port scan_in[16]
@@ -355,4 +355,5 @@ its cause, and its run records give the figures before and after.
        the top's own reference register does. The flat check now leaves
        them out, as the top's sign-off does.
      - own checks round 4 (rerun of flat timing, hold +13.7 ps at SS);
-       own checks round 5, the same figures inside the fourth make signoff
+       own checks round 5, the same figures inside the fourth make signoff;
+       round 6, hold +13.2 ps at SS in the fifth

@@ -189,3 +189,27 @@ Not checked
   domains together. They are equal under any clock timing because the port
   sees equal inputs on both sides.
 * No testbench test was added, because no port shows these mutants.
+
+Longer limit
+------------
+
+The three channel equivalence jobs of the script (masked, for 96, 100 and
+103) ran once more, by hand and not through the script, with the same
+yosys command and formal/channel_masking.tcl at commit f9d8de9, each under a
+limit of 9,000 s, beside the fifth make signoff. The top job was started
+too and stopped after 26 minutes, when it held 7.2 GB and still grew, so
+that the make run kept its memory. All three channel jobs reached the
+limit without a verdict:
+
+* 96: equiv_induct found 27,620 unproven $equiv cells. The base case and
+  the induction step over one step (4.6 million clauses) and over two steps
+  (14.8 million clauses) were built; the induction failed at both, as in
+  the earlier run, and the pass went on to the cells one by one. It had
+  proved 5,302 of them, and failed none, when the limit stopped it.
+* 100 and 103: the log shows the three time steps set up and the pass
+  started, and no line after that.
+
+The log has no times, so the rate of the cell-by-cell pass is not known;
+after it, equiv_induct would repeat the induction without any cell that
+failed. The survivors stay unproved, and the script's limit was left at an
+hour.

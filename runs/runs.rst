@@ -569,3 +569,63 @@ cell area. Each run has its record in this folder.
      - 0
      -
      - trunk_wire_2.rst
+   * - channel routing 8
+     - bwl_channel
+     - routed, hold ECO at the second try (fifth make signoff)
+     - +1.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 5,609
+     - make_signoff_5.rst
+   * - channel sign-off 9
+     - bwl_channel
+     - sign-off, PASS
+     - +1.0
+     - 0
+     - +3.4
+     -
+     - 0
+     - 5,609
+     - signoff_bwl_channel_9.rst
+   * - top routing 11
+     - bwl_top
+     - routed with the trunk buffers off the stripes and the guide move, ECO of 8 slew and 67 hold buffers (fifth make signoff, 92.4 um of trunk wire)
+     - +61.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,605
+     - make_signoff_5.rst
+   * - top sign-off 6
+     - bwl_top
+     - sign-off, OPEN (ir, drc tool rows)
+     - +61.8
+     - 0
+     - +9.4
+     -
+     - 1,857
+     - 3,605
+     - signoff_bwl_top_6.rst
+   * - own checks, round 6
+     - both
+     - flat timing, rules, strap drop, nested pins, scan shift, four-state
+     - +13.2 flat
+     - 0 flat
+     - +3.4 flat
+     -
+     -
+     -
+     - own_checks_round6.rst
+   * - survivor proof, longer limit
+     - bwl_channel
+     - equivalence jobs of survivors 96, 100 and 103 at 9,000 s each, no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_round3.rst

@@ -48,3 +48,24 @@ attempt was not taken into the flow. The next attempt is at placement: each
 clock buffer that a trunk net drives is to stand where a free M5 track runs
 over its input pin, clear of the supply straps, so that the via stack can go
 straight down.
+
+What limits the channel
+-----------------------
+
+The setup paths that the fourth attempt broke are the channel's input
+ports. In the trial's final report (flow/finish.tcl before its ECO, on the
+copy) the five worst SS setup paths all run from in_data to the in_data_q
+registers, with the worst at -4.1 ps: in_data[37] through hold2530
+(HB4xp67, 128.0 ps), input2072 and hold2531 (HB4xp67, 109.5 ps), so the
+path carries 237 ps of hold delay for the fast corner's input budget. Its
+capture register is clocked at 234.5 ps of network delay there, against
+239.0 ps in the fifth make signoff's final report, and the other in_data_q
+registers at the top of the list about 4.4 ps earlier as well (240.5
+against 244.9 ps for in_data_q[55]). The guide move changed the routes of
+the leaf-level trunk nets that feed these registers, and with them the
+capture clock. In the make run these paths keep +1.9 ps after the ECO in
+the flow's report and +1.0 ps in sign-off.
+
+A fifth attempt in the channel would therefore have to hold the latency of
+the in_data_q registers while their trunk nets move, or win back setup on
+these paths with a hold cell of less delay at SS; neither has been tried.

@@ -169,6 +169,19 @@ SS setup, FF hold after the ECO     +49.0, +8.9 ps  +61.8, +9.4 ps
 slew, load, fanout violators        0               0
 ==================================  ==============  ==============
 
-What is left is pin access: 24 pieces on M2 and 24 on M3 of 1.0 to 1.5 um
-at leaf-buffer pins, and 14 on M5, the longest 6.1 um on
-clknet_4_13__leaf_clk_dsp_regs.
+What is left is pin access: 24 pieces on M2 and 24 on M3 of 1.0 to 1.75 um
+at leaf-buffer pins, and 14 on M5; the longest net is
+clknet_4_13__leaf_clk_dsp_regs with 6.1 um.
+
+Fifth make signoff
+------------------
+
+The fifth ``make signoff``, from an empty build folder at f9d8de9, the first
+make run with attempts 3 and 4 both in the flow, gave the same figures to
+the digit: 303 buffers moved and 4 pins left under a stripe, 190 guides
+lifted and 60 moved, 94.7 um before the ECO and 92.4 um after it (65.0 um
+pin access, 27.4 um between cells, 62 of 533 nets), 0 router violations,
++61.8 ps of setup at SS and +9.4 ps of hold at FF (runs/make_signoff_5.rst).
+Of its 64 pieces, 33 (42.1 um) lie on the one-load nets from the leaf
+padding buffers (clkpad_*) to the leaf buffers, as jogs on M2 or M3 at the
+leaf buffer's input pin (runs/own_checks_round6.rst).

@@ -11,20 +11,20 @@ the top `bwl_top`.
 
 ![bwl_top](runs/bwl_top_routed.png)
 
-**Status: not signed off.** One `make signoff` at commit 8b94c88 rebuilt
+**Status: not signed off.** One `make signoff` at commit f9d8de9 rebuilt
 both levels from an empty build folder without a stop
-(runs/make_signoff_4.rst). The channel gives SIGNOFF PASS. The top passes
-28 checks, fails none, and is OPEN only on two rows of `signoff/pending`
-that start with `tool:` (IR drop and DRC, see below). Of the project's own
-checks, flat timing passes in every mode and corner, and one fails:
-clock-trunk wire below its layers at both levels (100.2 um in the channel,
-181.9 um at the top, against zero), which stands in `signoff/pending` with
-its attempts. The top's figure is down from 364.0 um in the third make
-signoff, since its lifted trunk guides now move to free tracks. A further
-step, trunk buffers moved off the reserved M7 stripes, is in the flow since
-commit 1c64ec6. The top's stages from the tree on, run with it on a copy of
-that build, read 92.4 um after the ECO (runs/trunk_wire_2.rst); no make run
-from an empty folder has used it yet.
+(runs/make_signoff_5.rst); no flow file has changed since. The channel
+gives SIGNOFF PASS. The top passes 28 checks, fails none, and is OPEN only
+on two rows of `signoff/pending` that start with `tool:` (IR drop and DRC,
+see below). Of the project's own checks, flat timing passes in every mode
+and corner, and one fails: clock-trunk wire below its layers at both levels
+(100.2 um in the channel, 92.4 um at the top, against zero), which stands in
+`signoff/pending` with its four attempts at each level
+(runs/trunk_wire_1.rst, runs/trunk_wire_2.rst). The top's figure is down
+from 364.0 um in the third make signoff and 181.9 um in the fourth; what is
+left there is mostly jogs of 1.0 to 1.75 um on M2 and M3 at the input pins
+of leaf buffers. The channel's best attempt (55.8 um on a copy) cost setup
+on its input ports, where it has 1.0 ps, and is not in the flow.
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
@@ -34,37 +34,37 @@ test, given in its commit message and its run record.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`):
-channel routing 7 and sign-off 8, top routing 9 and sign-off 5, all in the
-make signoff run of runs/make_signoff_4.rst at commit 8b94c88, and the
-project's own checks in the same run (own checks, round 5). IR and
+channel routing 8 and sign-off 9, top routing 11 and sign-off 6, all in the
+make signoff run of runs/make_signoff_5.rst at commit f9d8de9, and the
+project's own checks in the same run (own checks, round 6). IR and
 power figures rest on the assumed SRAM power, and every path through an
 SRAM uses its typical-only view, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +1.0 ps; top +49.0 ps; flat +13.2 ps | channel sign-off 8, top sign-off 5, flat timing |
-| clk_dsp, hold at FF | 8 ps uncertainty | channel +3.4 ps; top +8.9 ps; flat +3.4 ps (+13.7 ps at SS) | channel sign-off 8, top sign-off 5, flat timing |
-| scan shift at 100 MHz | both clocks | setup +6.65 ns channel; top +87 ps on a crossing path bound to 909 ps; hold as in function | channel sign-off 8, top sign-off 5 |
+| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +1.0 ps; top +61.8 ps; flat +13.2 ps | channel sign-off 9, top sign-off 6, flat timing |
+| clk_dsp, hold at FF | 8 ps uncertainty | channel +3.4 ps; top +9.4 ps; flat +3.4 ps (+13.2 ps at SS) | channel sign-off 9, top sign-off 6, flat timing |
+| scan shift at 100 MHz | both clocks | setup +6.65 ns channel; top +90 ps on a crossing path bound to 909 ps; hold as in function | channel sign-off 9, top sign-off 6 |
 | throughput | 8 samples in and out per channel per cycle | 8 in every bench run | bench, `samples_per_cycle` |
 | limiter-off latency | at most 6 cycles | 5 cycles | bench, `bypass_latency_cycles` |
-| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,218 placed a partition and 23,763 top | first synthesis, channel sign-off 8, top sign-off 5 |
+| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,218 placed a partition and 23,665 top | first synthesis, channel sign-off 9, top sign-off 6 |
 | SRAMs | 36 planned; 32 at three lanes | 6 a partition, 8 top, 32 | first synthesis |
-| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top routing 9 |
+| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top routing 11 |
 | partition utilization at start | 53% | 52.97% | channel place 1 |
 | channels between partitions | at most 12 um | 11.84 to 11.89 um | floorplan check |
 | layers | partition M1-M6, top M1-M7, M8/M9 power | as specified | routing check |
 | SLVT share | at most 32% | channel 21.0%, top 0% | rule report |
-| clock-pin slew | 60 ps at TT | channel 35.9 ps, top 27.5 ps | channel sign-off 8, top sign-off 5 |
-| port skew | 5% of the period (45.5 ps) | channel 31.9 ps, top 27.9 ps | channel sign-off 8, top sign-off 5 |
-| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.14% in sign-off (open, tool row), 0.096% from the M9 straps to the partition pins by `make strap-drop` (estimate) | channel sign-off 8, top sign-off 5, strap drop |
-| DRC, LVS | no class beyond a stock block's | channel 0; top 1,857 M4.W.3 markers on the partition's SRAM pins (open, tool row), every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 8, top sign-off 5, nested pins |
-| clock trunks below their layers | 0 | channel 100.2 um, top 181.9 um (open) | rule report |
+| clock-pin slew | 60 ps at TT | channel 35.9 ps, top 26.9 ps | channel sign-off 9, top sign-off 6 |
+| port skew | 5% of the period (45.5 ps) | channel 31.9 ps, top 27.6 ps | channel sign-off 9, top sign-off 6 |
+| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.14% in sign-off (open, tool row), 0.096% from the M9 straps to the partition pins by `make strap-drop` (estimate) | channel sign-off 9, top sign-off 6, strap drop |
+| DRC, LVS | no class beyond a stock block's | channel 0; top 1,857 M4.W.3 markers on the partition's SRAM pins (open, tool row), every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 9, top sign-off 6, nested pins |
+| clock trunks below their layers | 0 | channel 100.2 um, top 92.4 um (open) | rule report |
 | padding violations | 0 | 0 at both levels | rule report |
 | reserved M7 tracks | 25% in even stripes | 25.95% (1,785 of 6,878 tracks, 85 stripes) | rule report, floorplan check |
 | keep-out 25 x 25 um | no cells, no wire below M8 | 0 shapes, 0 cells | rule report, floorplan check |
 | scan chains | balanced, each ending near its port | 16 of 1,323 to 1,325 flops, 3 of 1,317 to 1,318, 1 of 155; every chain shifts | floorplan check, scan shift |
-| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 5 |
-| power | none given | 54.7 mW a channel, 299.3 mW in all (estimate) | channel sign-off 8, top sign-off 5 |
+| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 6 |
+| power | none given | 54.7 mW a channel, 299.3 mW in all (estimate) | channel sign-off 9, top sign-off 6 |
 
 ## Layout of the repository
 
