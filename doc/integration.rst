@@ -63,7 +63,7 @@ VDD and VSS pairs every 5.12 um. Sign-off's IR analysis takes every strap as
 an ideal supply, so the chip's bump map is not modelled, and a real map will
 read a larger drop. The IR limit of 3% per rail is shared as 0.5% inside a
 partition and 2.5% from the M9 straps to the partition pins and the top's
-own cells. Top sign-off 5 reads 3.14% on VDD at the pins of u_channel3,
+own cells. Top sign-off 6 reads 3.14% on VDD at the pins of u_channel3,
 where the drop analysis puts each partition's current on one node a pin,
 and ``make strap-drop`` estimates 0.096% from the M9 straps to those pins
 with the current drawn along them. The top's IR drop is therefore not
@@ -81,15 +81,15 @@ insertion delay, so the chip's clock tree must balance against it:
 =========  ==========================  ==========================
 clock      SS (min to max, rise)       FF (min to max, rise)
 =========  ==========================  ==========================
-clk_dsp    126 to 428 ps               80 to 282 ps
-clk_reg    110 to 128 ps               68 to 80 ps
+clk_dsp    127 to 429 ps               80 to 283 ps
+clk_reg    110 to 128 ps               69 to 81 ps
 =========  ==========================  ==========================
 
 These figures are the clock-tree paths of the functional models of top
-routing 9, written by ``make DESIGN=bwl_top handoff`` from the fourth make
+routing 11, written by ``make DESIGN=bwl_top handoff`` from the fifth make
 signoff's database (the command ends with an error after writing every
 file, since the rule report fails on trunk wire). Sign-off reads a mean
-clk_dsp arrival of 399 ps at SS at the top's own registers (top sign-off 5). Both resets are asynchronous
+clk_dsp arrival of 401 ps at SS at the top's own registers (top sign-off 6). Both resets are asynchronous
 active-low pins that are synchronized inside, and each domain can be reset
 alone.
 
