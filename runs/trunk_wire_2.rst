@@ -185,3 +185,13 @@ pin access, 27.4 um between cells, 62 of 533 nets), 0 router violations,
 Of its 64 pieces, 33 (42.1 um) lie on the one-load nets from the leaf
 padding buffers (clkpad_*) to the leaf buffers, as jogs on M2 or M3 at the
 leaf buffer's input pin (runs/own_checks_round6.rst).
+
+A reading of that run's routed top (6_final.odb, by a short odb query after
+the run) shows where these nets come from: 171 leaf buffers of clk_dsp have
+padding ahead of them, a chain of one to three BUFx12 (170, 153 and 104
+nets at the first, second and third position) placed on neighbouring rows
+beside the leaf buffer. Each net of such a chain drives one buffer, so the
+rule report counts it as trunk, although it spans only 0.3 to 2.4 um. A
+further attempt would give each chain one cell of the same delay, or place
+the chain's buffers so that each output pin lies within 1 um of the next
+input pin; neither has been tried.
