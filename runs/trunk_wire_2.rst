@@ -191,7 +191,8 @@ the run) shows where these nets come from: 171 leaf buffers of clk_dsp have
 padding ahead of them, a chain of one to three BUFx12 (170, 153 and 104
 nets at the first, second and third position) placed on neighbouring rows
 beside the leaf buffer. Each net of such a chain drives one buffer, so the
-rule report counts it as trunk, although it spans only 0.3 to 2.4 um. A
+rule report counts it as trunk, although its pins lie 0.3 to 3.7 um apart
+(half-perimeter of the pins' centres, median 1.1 um over all 429 such nets). A
 further attempt would give each chain one cell of the same delay, or place
 the chain's buffers so that each output pin lies within 1 um of the next
 input pin; neither has been tried.
