@@ -1207,6 +1207,14 @@ Vt                LVT first (flops and clock buffers), SLVT only in the
 violations, wire in the reserved stripes and the keep-out, and the SLVT
 share, on every routed database.
 
+The trunk-wire figure counts each wire piece below the trunk layers that is
+1 um long or longer. Pieces under 1 um are left out: a trunk net leaves its
+layer only through the via stack that lands on a cell's input pin, and on
+M1 to M4 that stack needs a short enclosure or access piece at each cut and
+on the pin itself, which no routing choice removes. The report prints the
+count and total length of the pieces it leaves out at each level, beside the
+figure, so that they are seen.
+
 Test and scan
 -------------
 

@@ -178,6 +178,10 @@ if {!$placed_only} {
   # A low piece that reaches a pin of its net is counted as pin access, any
   # other as wire between cells
   set low_kinds [dict create "pin access" 0.0 "between cells" 0.0]
+  # Pieces under a micron are left out of the figure; their count and length
+  # are printed so that a reader sees what was left out
+  set short_count 0
+  set short_length 0.0
   foreach net $clock_nets {
     set net_low 0.0
     set pins {}
@@ -189,6 +193,10 @@ if {!$placed_only} {
     foreach shape [wire_shapes $net] {
       lassign $shape layer box is_via
       set length [microns [expr {max([$box dx], [$box dy])}]]
+      if {!$is_via && $layer ni $allowed && $length < 1.0} {
+        incr short_count
+        set short_length [expr {$short_length + $length}]
+      }
       if {!$is_via && $layer ni $allowed && $length >= 1.0} {
         set net_low [expr {$net_low + $length}]
         dict incr low_layers $layer
@@ -208,6 +216,8 @@ if {!$placed_only} {
     set low [expr {$low + $net_low}]
   }
   row "clock trunk wire below [join $allowed /] (um), [llength $clock_nets] nets" [format %.1f $low] 0 [expr {$low == 0.0}]
+  puts [format "trunk pieces under 1 um below %s, left out as pin access and via landings: %d pieces, %.1f um" \
+    [join $allowed /] $short_count $short_length]
   if {$low > 0} {
     puts "trunk pieces by layer: $low_layers"
     puts [format "trunk pieces by kind: pin access %.1f um, between cells %.1f um" \
