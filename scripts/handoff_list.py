@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Manifest of a level's hand-off folder, with the run that made it."""
 import datetime
+import hashlib
 import os
 import subprocess
 import sys
@@ -25,6 +26,14 @@ def expected_files(design):
         files[f"{design}.{mode}.sdc"] = f"SDC constraints of the {mode} mode"
     files[f"{design}.rules.rpt"] = "rule report of the final database"
     return files
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def git(*arguments):
@@ -66,10 +75,11 @@ def main():
     lines = [
         f"Hand-off views of {design}",
         f"Made from commit {commit}, final database 6_final.odb of {made}",
+        "Written by scripts/handoff_list.py; each line gives the file, its SHA-256 and what it is",
         "",
     ]
-    lines += [f"{name:<{width}}  {description}" for name, description in expected.items()]
-    lines += [f"{name:<{width}}  not part of the hand-off set" for name in others]
+    lines += [f"{name:<{width}}  {sha256(handoff / name)}  {description}" for name, description in expected.items()]
+    lines += [f"{name:<{width}}  {sha256(handoff / name)}  not part of the hand-off set" for name in others]
     manifest.write_text("\n".join(lines) + "\n")
 
     extra = f", {len(others)} other" if others else ""
