@@ -357,3 +357,53 @@ its cause, and its run records give the figures before and after.
      - own checks round 4 (rerun of flat timing, hold +13.7 ps at SS);
        own checks round 5, the same figures inside the fourth make signoff;
        round 6, hold +13.2 ps at SS in the fifth
+
+Review of release 1.0
+---------------------
+
+Two findings of the review of the release candidate, each with the record
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 32 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The IR tool row said, on reading alone, that the drop analysis feeds
+       each partition's current at the middle of each supply pin.
+     - minor
+     - The row now rests on the run's own files (top sign-off 7).
+       ir/VDD.voltage.csv gives ``u_channel3,VDD,M1,197.5860,175.8810,0.678034``,
+       22.0 mV below 0.7 V at the partition's centre. In ir/VDD.current.csv
+       the M6 node at x 197.586 on each of the partition's six VDD pins
+       draws 13.0 mA; for the pin at y 178.581 the lines are
+       ``M6,196.7200,178.5810,M6,197.5860,178.5810,9.751e-03`` and
+       ``M6,197.5860,178.5810,M6,201.8400,178.5810,3.266e-03``. The stacks
+       beside it are ``M6,196.7200,178.5810,M7,196.7200,178.5810,8.377e-03``
+       (0.866 um west) and ``M6,201.8400,178.5810,M7,201.8400,178.5810,2.806e-03``
+       (4.254 um east). With the 0.38 ohm per square that sign-off's script
+       sets for M6 and the pin's 0.288 um width, the last 0.866 um into
+       the node drops 11.1 mV and the 4.254 um from the east 18.3 mV, so
+       the stacks sit 10.9 mV and 3.7 mV below 0.7 V, about 1.3 ohm a
+       stack. One stack pitch west, ``M6,191.6000,178.5810,M7,191.6000,178.5810,1.181e-03``
+       carries 1.181 mA, which at that resistance is a drop of about
+       1.5 mV (0.2%). The files hold no voltage of a strap node, so the
+       stack figures are derived from their currents and the script's
+       resistances, not read.
+     - runs/release_1_0.rst (IR tool row); signoff/pending, bwl_top:ir
+   * - F2
+     - The rule report leaves out trunk pieces under 1 um as pin access
+       and via landings, and neither the plan nor the report said so.
+     - minor
+     - The plan states the rule and its reason (a trunk net leaves its
+       layers only through the via stack onto a cell's input pin, which
+       needs a short enclosure or access piece at each cut), and the
+       report prints the count and total length of what it leaves out, at
+       both levels.
+     - release 1.0's rule report: 2,013 pieces of 324.8 um in the
+       channel, 2,304 of 410.6 um at the top (runs/release_1_0.rst)

@@ -11,8 +11,19 @@ Views
 
 ``make DESIGN=bwl_top handoff`` collects the hand-off views of the final
 top in ``build/handoff/bwl_top/``, with a MANIFEST.txt that names the commit
-and the database they come from. ``make DESIGN=bwl_channel handoff`` does the
-same for the partition. None of these files is committed.
+and the database they come from and gives the SHA-256 of each view.
+``make DESIGN=bwl_channel handoff`` does the same for the partition. The
+views are not committed; the manifests of release 1.0 are, as
+runs/handoff_bwl_top_1_0.txt and runs/handoff_bwl_channel_1_0.txt.
+
+Release 1.0 (commit 4cd657f, runs/release_1_0.rst) wrote all 13 views of
+each level and the manifest, and then ``make handoff`` ended with an error
+at both levels, since the rule report, one of the views, fails on
+clock-trunk wire below the trunk layers: 92.4 um at the top and 100.2 um
+in the partition, against zero. Every other rule of the report passes. The
+views are handed off with that miss, and with the top's two open sign-off
+rows (IR drop and DRC, below and in doc/releases.rst). The channel is
+signed off; the top is not.
 
 ==================  ======================================================
 view                file
@@ -63,7 +74,7 @@ VDD and VSS pairs every 5.12 um. Sign-off's IR analysis takes every strap as
 an ideal supply, so the chip's bump map is not modelled, and a real map will
 read a larger drop. The IR limit of 3% per rail is shared as 0.5% inside a
 partition and 2.5% from the M9 straps to the partition pins and the top's
-own cells. Top sign-off 6 reads 3.14% on VDD at the pins of u_channel3,
+own cells. Top sign-off 7 (release 1.0) reads 3.14% on VDD at the pins of u_channel3,
 where the drop analysis puts each partition's current on one node a pin,
 and ``make strap-drop`` estimates 0.096% from the M9 straps to those pins
 with the current drawn along them. The top's IR drop is therefore not
@@ -78,18 +89,19 @@ asynchronous to each other. Each clock port drives one BUFx12 placed beside
 it, which feeds the block's tree. The timing models carry the block's clock
 insertion delay, so the chip's clock tree must balance against it:
 
-=========  ==========================  ==========================
-clock      SS (min to max, rise)       FF (min to max, rise)
-=========  ==========================  ==========================
-clk_dsp    127 to 429 ps               80 to 283 ps
-clk_reg    110 to 128 ps               69 to 81 ps
-=========  ==========================  ==========================
+=========  ==================  ==================  ==================
+clock      SS (min to max)     TT (min to max)     FF (min to max)
+=========  ==================  ==================  ==================
+clk_dsp    127 to 429 ps       97 to 336 ps        80 to 283 ps
+clk_reg    110 to 128 ps       84 to 98 ps         69 to 81 ps
+=========  ==================  ==================  ==================
 
-These figures are the clock-tree paths of the functional models of top
-routing 11, written by ``make DESIGN=bwl_top handoff`` from the fifth make
-signoff's database (the command ends with an error after writing every
-file, since the rule report fails on trunk wire). Sign-off reads a mean
-clk_dsp arrival of 401 ps at SS at the top's own registers (top sign-off 6). Both resets are asynchronous
+These figures are the rising-edge clock-tree paths
+(min_clock_tree_path and max_clock_tree_path) of the functional models
+that ``make DESIGN=bwl_top handoff`` wrote in release 1.0; the shift models
+carry the same tree. Falling edges are up to 42 ps later at SS. Sign-off
+reads a mean clk_dsp arrival of 401 ps at SS at the top's own registers
+(top sign-off 7, release 1.0). Both resets are asynchronous
 active-low pins that are synchronized inside, and each domain can be reset
 alone.
 

@@ -629,3 +629,33 @@ cell area. Each run has its record in this folder.
      -
      -
      - mutants_round3.rst
+   * - channel sign-off 10
+     - bwl_channel
+     - release 1.0 make signoff, sign-off PASS; PASS under the release bars
+     - +1.0
+     - 0
+     - +3.4
+     -
+     - 0
+     - 5,609
+     - release_1_0.rst
+   * - top sign-off 7
+     - bwl_top
+     - release 1.0 make signoff, sign-off OPEN (ir, drc tool rows); FAIL under the release bars on the same two rows
+     - +61.8
+     - 0
+     - +9.4
+     -
+     - 1,857
+     - 3,605
+     - release_1_0.rst
+   * - own checks, round 7
+     - both
+     - flat timing, rules, strap drop, nested pins, scan shift, four-state, in the release 1.0 run
+     - +13.2 flat
+     - 0 flat
+     - +3.4 flat
+     -
+     -
+     -
+     - release_1_0.rst

@@ -11,20 +11,31 @@ the top `bwl_top`.
 
 ![bwl_top](runs/bwl_top_routed.png)
 
-**Status: not signed off.** One `make signoff` at commit f9d8de9 rebuilt
-both levels from an empty build folder without a stop
-(runs/make_signoff_5.rst); no flow file has changed since. The channel
-gives SIGNOFF PASS. The top passes 28 checks, fails none, and is OPEN only
-on two rows of `signoff/pending` that start with `tool:` (IR drop and DRC,
-see below). Of the project's own checks, flat timing passes in every mode
-and corner, and one fails: clock-trunk wire below its layers at both levels
-(100.2 um in the channel, 92.4 um at the top, against zero), which stands in
-`signoff/pending` with its four attempts at each level
-(runs/trunk_wire_1.rst, runs/trunk_wire_2.rst). The top's figure is down
-from 364.0 um in the third make signoff and 181.9 um in the fourth; what is
-left there is mostly jogs of 1.0 to 1.75 um on M2 and M3 at the input pins
-of leaf buffers. The channel's best attempt (55.8 um on a copy) cost setup
-on its input ports, where it has 1.0 ps, and is not in the flow.
+**Release 1.0 is commit 4cd657f.** One `make signoff` of that commit
+rebuilt both levels from an empty build folder in a fresh clone, and the
+hand-off of both levels and `signoff run --release` of both followed on the
+same build without a stop (runs/release_1_0.rst; release notes in
+doc/releases.rst). Every figure of the fifth make signoff repeated to the
+digit.
+
+- Signed off: the channel partition `bwl_channel`, SIGNOFF PASS, and PASS
+  under the release bars.
+- Not signed off: the top `bwl_top`. It passes 28 checks, fails none, and
+  is OPEN on two rows of `signoff/pending` that start with `tool:` (IR
+  drop and DRC, see below), so it fails the release bars.
+- Not met: the rule report's clock-trunk wire below the trunk layers,
+  100.2 um in the channel and 92.4 um at the top against zero, with four
+  recorded attempts at each level (runs/trunk_wire_1.rst,
+  runs/trunk_wire_2.rst). What is left at the top is mostly jogs of 1.0 to
+  1.75 um at the input pins of leaf buffers, a third of it inside the leaf
+  padding chains; in the channel, jogs beside trunk-fed pins under the
+  supply straps, and the best step there (55.8 um on a copy) cost setup on
+  its input ports, where it has 1.0 ps. `make handoff` therefore ends with
+  an error at both levels after writing every view.
+- Open besides: top mutants 96, 100 and 103 survive and are not proved
+  equivalent (runs/mutants_round3.rst).
+
+Flat timing of both levels together passes in every mode and corner.
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
@@ -34,37 +45,37 @@ test, given in its commit message and its run record.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`):
-channel routing 8 and sign-off 9, top routing 11 and sign-off 6, all in the
-make signoff run of runs/make_signoff_5.rst at commit f9d8de9, and the
-project's own checks in the same run (own checks, round 6). IR and
+channel sign-off 10, top sign-off 7 and own checks round 7, all in the
+release 1.0 run of runs/release_1_0.rst at commit 4cd657f, which repeated
+the fifth make signoff (runs/make_signoff_5.rst) to the digit. IR and
 power figures rest on the assumed SRAM power, and every path through an
 SRAM uses its typical-only view, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +1.0 ps; top +61.8 ps; flat +13.2 ps | channel sign-off 9, top sign-off 6, flat timing |
-| clk_dsp, hold at FF | 8 ps uncertainty | channel +3.4 ps; top +9.4 ps; flat +3.4 ps (+13.2 ps at SS) | channel sign-off 9, top sign-off 6, flat timing |
-| scan shift at 100 MHz | both clocks | setup +6.65 ns channel; top +90 ps on a crossing path bound to 909 ps; hold as in function | channel sign-off 9, top sign-off 6 |
+| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +1.0 ps; top +61.8 ps; flat +13.2 ps | channel sign-off 10, top sign-off 7, flat timing |
+| clk_dsp, hold at FF | 8 ps uncertainty | channel +3.4 ps; top +9.4 ps; flat +3.4 ps (+13.2 ps at SS) | channel sign-off 10, top sign-off 7, flat timing |
+| scan shift at 100 MHz | both clocks | setup +6.65 ns channel; top +90 ps on a crossing path bound to 909 ps; hold as in function | channel sign-off 10, top sign-off 7 |
 | throughput | 8 samples in and out per channel per cycle | 8 in every bench run | bench, `samples_per_cycle` |
 | limiter-off latency | at most 6 cycles | 5 cycles | bench, `bypass_latency_cycles` |
-| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,218 placed a partition and 23,665 top | first synthesis, channel sign-off 9, top sign-off 6 |
+| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,218 placed a partition and 23,665 top | first synthesis, channel sign-off 10, top sign-off 7 |
 | SRAMs | 36 planned; 32 at three lanes | 6 a partition, 8 top, 32 | first synthesis |
-| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top routing 11 |
+| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top sign-off 7 |
 | partition utilization at start | 53% | 52.97% | channel place 1 |
 | channels between partitions | at most 12 um | 11.84 to 11.89 um | floorplan check |
 | layers | partition M1-M6, top M1-M7, M8/M9 power | as specified | routing check |
 | SLVT share | at most 32% | channel 21.0%, top 0% | rule report |
-| clock-pin slew | 60 ps at TT | channel 35.9 ps, top 26.9 ps | channel sign-off 9, top sign-off 6 |
-| port skew | 5% of the period (45.5 ps) | channel 31.9 ps, top 27.6 ps | channel sign-off 9, top sign-off 6 |
-| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.14% in sign-off (open, tool row), 0.096% from the M9 straps to the partition pins by `make strap-drop` (estimate) | channel sign-off 9, top sign-off 6, strap drop |
-| DRC, LVS | no class beyond a stock block's | channel 0; top 1,857 M4.W.3 markers on the partition's SRAM pins (open, tool row), every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 9, top sign-off 6, nested pins |
-| clock trunks below their layers | 0 | channel 100.2 um, top 92.4 um (open) | rule report |
+| clock-pin slew | 60 ps at TT | channel 35.9 ps, top 26.9 ps | channel sign-off 10, top sign-off 7 |
+| port skew | 5% of the period (45.5 ps) | channel 31.9 ps, top 27.6 ps | channel sign-off 10, top sign-off 7 |
+| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.14% in sign-off (open, tool row), 0.096% from the M9 straps to the partition pins by `make strap-drop` (estimate) | channel sign-off 10, top sign-off 7, strap drop |
+| DRC, LVS | no class beyond a stock block's | channel 0; top 1,857 M4.W.3 markers on the partition's SRAM pins (open, tool row), every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 10, top sign-off 7, nested pins |
+| clock trunks below their layers | 0 | channel 100.2 um, top 92.4 um (open); left out as pin access and via landings, pieces under 1 um: 2,013 (324.8 um) and 2,304 (410.6 um) | rule report |
 | padding violations | 0 | 0 at both levels | rule report |
 | reserved M7 tracks | 25% in even stripes | 25.95% (1,785 of 6,878 tracks, 85 stripes) | rule report, floorplan check |
 | keep-out 25 x 25 um | no cells, no wire below M8 | 0 shapes, 0 cells | rule report, floorplan check |
 | scan chains | balanced, each ending near its port | 16 of 1,323 to 1,325 flops, 3 of 1,317 to 1,318, 1 of 155; every chain shifts | floorplan check, scan shift |
-| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 6 |
-| power | none given | 54.7 mW a channel, 299.3 mW in all (estimate) | channel sign-off 9, top sign-off 6 |
+| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 7 |
+| power | none given | 54.7 mW a channel, 299.3 mW in all (estimate) | channel sign-off 10, top sign-off 7 |
 
 ## Layout of the repository
 
@@ -79,7 +90,7 @@ SRAM uses its typical-only view, so those figures are estimates.
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the level settings |
 | scripts/ | the project's own checks (floorplan, scan shift, four-state, rules, flat timing, strap drop, nested SRAM pins) |
 | signoff/ | sign-off configurations; the specification's limits are the locked `*.limits.toml` |
-| doc/ | specification (plan.rst), interface, integration notes, design review |
+| doc/ | specification (plan.rst), interface, integration notes, design review, release notes |
 | runs/ | run table, run records, layout pictures |
 
 ## Tools
@@ -117,7 +128,8 @@ in for each:
 | `make ci` | sign-off of lock, design, bench, coverage and mutants; model self-test; channel through placement with the floorplan check; early sign-off of both levels |
 | `make top` | the channel to its routed views, then the top through placement |
 | `make DESIGN=bwl_top BLOCK_SOURCE=placed place` | the top placed from the channel's placed abstract, for an early look; its clock tree needs the routed views |
-| `make DESIGN=<level> handoff` | the level's hand-off views in `build/handoff/<level>/` with a manifest (fails while the rule report fails, after writing every file) |
+| `make DESIGN=<level> handoff` | the level's hand-off views in `build/handoff/<level>/` with a manifest that gives each view's SHA-256 (fails while the rule report fails, after writing every file) |
+| `signoff run signoff/<level>.toml --release` | the sign-off with the release bars, under which an open item fails |
 | `make DESIGN=<level> picture` | the routed level's picture in its reports folder; `runs/bwl_top_routed.png` is the top's, scaled to 800 pixels with ImageMagick's `convert -resize 800x` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make four-state-netlist` | the four-state reset run on the routed netlists of both levels, after `make scan-sim` |
