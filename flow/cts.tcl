@@ -310,18 +310,35 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# Trunk buffers off the reserved M7 stripes, at levels that reserve them
+# Trunk buffers off the reserved M7 stripes, at levels that reserve them;
+# then, at every level, chains of one-load buffers abutted and straight
+# stacks to the trunk-fed pins (flow/clock_pins.tcl)
+source $::env(FLOW_DIR)/clock_pins.tcl
+set pinned {}
 if {[llength [env_list RESERVED_M7]]} {
-  source $::env(FLOW_DIR)/clock_pins.tcl
   set pinned [clock_pins_off_stripes]
-  detailed_placement
-  foreach inst $pinned {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  puts "trunk input pins under a reserved stripe after legalization: [clock_pins_under_stripes]"
-  estimate_parasitics -placement
 }
+# The legalizer can push a trunk-fed cell that had a clear pin under a
+# strap while it makes room, so the step runs again on what it left, with
+# the cells already moved held, up to three passes in all
+for {set pass 1} {$pass <= 3} {incr pass} {
+  lappend pinned {*}[clock_pins_stacks]
+  detailed_placement
+  lassign [clock_pins_without_stack [expr {$pass == 3}]] without apart
+  puts "straight stacks, pass $pass: $without trunk input pins without one after legalization, $apart chains not abutted"
+  if {!$without && !$apart} {
+    break
+  }
+}
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+if {[llength [env_list RESERVED_M7]]} {
+  puts "trunk input pins under a reserved stripe after legalization: [clock_pins_under_stripes]"
+}
+puts "trunk input pins without a straight stack after legalization: $without, chains not abutted: $apart"
+estimate_parasitics -placement
 
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -format end -group_path_count 10

@@ -153,6 +153,70 @@ puts "\nWorst hold paths across a partition boundary"
 report_checks -through $boundary -path_delay min -group_path_count 5 -format end
 report_checks -through $boundary -path_delay max -fields {fanout cap slew} -digits 1
 
+# With BOUNDARY=1: the earliest data at the partitions' input pins against
+# the mean clk_dsp arrival at each partition's own registers, in the frame of
+# the partition's port budgets (constraints/bwl_channel.flow.sdc). The least
+# over every pin is the partition's real minimum input delay at this corner.
+if {[info exists ::env(BOUNDARY)] && $::env(BOUNDARY)} {
+  set scene [lindex [sta::scenes] 0]
+  set means {}
+  dict for {pin corners} [dict get [::clock_arrival::all_latencies] clk_dsp] {
+    if {[regexp {^(u_channel[0-3])/} [sta::get_full_name $pin] -> copy]} {
+      dict lappend means $copy [lindex [dict values $corners] 0]
+    }
+  }
+  set least {}
+  foreach copy [lsort [dict keys $means]] {
+    set values [dict get $means $copy]
+    set mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+    set groups {}
+    # The earliest path through each input pin: the data's arrival at the
+    # top's driver of the pin, and at the first cell inside the partition
+    foreach pin [get_pins -quiet "$copy/in_data* $copy/cfg_* $copy/restart $copy/rst_n $copy/coef_*"] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
+      if {![llength $paths]} {
+        continue
+      }
+      set outside ""
+      set inside ""
+      foreach point [get_property [lindex $paths 0] points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[string match "$copy/*" $name]} {
+          set inside [get_property $point arrival]
+          break
+        }
+        set outside [get_property $point arrival]
+      }
+      if {$outside eq "" || $inside eq ""} {
+        continue
+      }
+      regsub {\[.*$} [get_full_name $pin] {} group
+      set group [string range $group [string length $copy/] end]
+      foreach {key value} [list $group [expr {$outside - $mean}] $group,inside [expr {$inside - $mean}]] {
+        if {![dict exists $groups $key] || $value < [dict get $groups $key]} {
+          dict set groups $key $value
+        }
+      }
+    }
+    if {![dict size $groups]} {
+      fail "no arrival at the input pins of $copy"
+    }
+    dict for {group value} $groups {
+      if {[string match *,inside $group]} {
+        continue
+      }
+      puts [format "boundary %s %s: register mean %.1f ps, earliest data into %s: %.1f ps after it at the top's driver, %.1f ps at the first cell inside" \
+        $::env(CORNER) $copy $mean $group $value [dict get $groups $group,inside]]
+      lappend least $value
+    }
+  }
+  puts [format "boundary %s: earliest data at a partition input %.1f ps after the partition's mean register clock" \
+    $::env(CORNER) [tcl::mathfunc::min {*}$least]]
+}
+
 puts ""
 puts [format "%-6s %-6s %-10s %-11s %12s %12s %12s" mode corner parasitics clocks "setup (ps)" "TNS (ps)" "hold (ps)"]
 puts [format "%-6s %-6s %-10s %-11s %12.1f %12.1f %12.1f" $mode $::env(CORNER) [expr {$routed ? "SPEF" : "none"}] \
