@@ -157,5 +157,7 @@ nets: 10 on M3, 9 on M5 and 3 on M4, the longest net 3.7 um
 Not read in these trials: sign-off, flat timing and the port skew of
 runs/cts_top_ports_1.rst. The tree stage's timing moved by less than 3 ps
 at both corners, and the hold margin after the ECO rose; the port skew is
-a sign-off figure and comes with the next make signoff. C3's ECO and its
-rule report after the ECO are below when they ran.
+a sign-off figure and comes with the next make signoff. C3's ECO was
+started on its finished database and was killed by the system at 30% of
+its detailed route, for memory, while release 1.0's four sign-off runs ran
+beside it; the channel's figures after the ECO are therefore not read.
