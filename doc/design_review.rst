@@ -306,7 +306,10 @@ its cause, and its run records give the figures before and after.
        um in the channel and 92.4 um at the top in own checks round 6 (the
        fifth make signoff, with the buffer move), against 181.9 um at the
        top in round 5 and 364.0 um in round 4 (open, four attempts at each
-       level)
+       level); after release 1.0, trunk-fed pins placed clear of the
+       straps, abutted padding chains and the partition's 40 ps input
+       budget gave 54.1 um in the channel and 31.9 um at the top on copies
+       of its build (runs/trunk_wire_3.rst), not yet in a make run
    * - P6
      - Signal slew over 320 ps on about 40 top pins after the full global
        route that follows repair.

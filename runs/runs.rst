@@ -659,3 +659,23 @@ cell area. Each run has its record in this folder.
      -
      -
      - release_1_0.rst
+   * - channel trunk trials C1, C1b, C3
+     - bwl_channel
+     - tree to detailed route on copies of release 1.0's placed channel: straight stacks, then the guide move, then the 40 ps input budget (C3 shown)
+     - +14.0
+     - 0
+     - -5.3 (before ECO)
+     -
+     - 0
+     -
+     - trunk_wire_3.rst
+   * - top trunk trial T2
+     - bwl_top
+     - tree to ECO on a copy of release 1.0's placed top: straight stacks and abutted padding chains
+     - +65.1
+     - 0
+     - +10.3
+     -
+     - 0
+     -
+     - trunk_wire_3.rst

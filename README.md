@@ -37,6 +37,26 @@ digit.
 
 Flat timing of both levels together passes in every mode and corner.
 
+**After release 1.0** (commits after 4cd657f) the flow carries the first
+steps of release 1.1, whose aim is zero trunk wire at both levels. They
+were judged on copies of release 1.0's build, not by a make run, and no
+sign-off has run on them (runs/trunk_wire_3.rst):
+
+- Straight stacks and abutted chains (flow/clock_pins.tcl, both levels):
+  every trunk-fed input pin is placed clear of supply straps and reserved
+  stripes, and each chain of one-load buffers, such as the top's leaf
+  padding, is placed in one row with each cell abutting the next. On a copy
+  the top's trunk wire fell from 92.4 um to 31.9 um after its ECO, with
+  +65.1 ps of setup and +10.3 ps of hold.
+- The partition's least input delay is 40 ps, from the top's real launch
+  (45.3 ps at FF in flat timing of release 1.0), not 0 ps, and the channel
+  takes the top's guide move. On a copy the channel's trunk wire fell from
+  94.4 um to 54.1 um before its ECO, and its setup margin at SS from +2.0
+  ps to +14.0 ps.
+
+The README's figures stay those of release 1.0 until a make signoff of
+these steps has run.
+
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
 here on an RTL change needs a reason from a report, a review or a failing
