@@ -27,10 +27,11 @@ digit.
   100.2 um in the channel and 92.4 um at the top against zero, with four
   recorded attempts at each level (runs/trunk_wire_1.rst,
   runs/trunk_wire_2.rst). What is left at the top is mostly jogs of 1.0 to
-  1.75 um at the input pins of leaf buffers, a third of it inside the leaf
-  padding chains; in the channel, jogs beside trunk-fed pins under the
-  supply straps, and the best step there (55.8 um on a copy) cost setup on
-  its input ports, where it has 1.0 ps. `make handoff` therefore ends with
+  1.75 um at the input pins of leaf buffers, 42.1 um of it inside the leaf
+  padding chains; in the channel, jogs beside trunk-fed pins, more than
+  half of them at pins under the supply straps (runs/trunk_wire_3.rst), and
+  the best step there (55.8 um on a copy) cost setup on its input ports,
+  where it has 1.0 ps. `make handoff` therefore ends with
   an error at both levels after writing every view.
 - Open besides: top mutants 96, 100 and 103 survive and are not proved
   equivalent (runs/mutants_round3.rst).
