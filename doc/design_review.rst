@@ -308,8 +308,9 @@ its cause, and its run records give the figures before and after.
        top in round 5 and 364.0 um in round 4 (open, four attempts at each
        level); after release 1.0, trunk-fed pins placed clear of the
        straps, abutted padding chains and the partition's 40 ps input
-       budget gave 54.1 um in the channel and 31.9 um at the top on copies
-       of its build (runs/trunk_wire_3.rst), not yet in a make run
+       budget gave 74.2 um in the channel and 31.9 um at the top after
+       their ECOs on copies of its build (runs/trunk_wire_3.rst), not yet
+       in a make run
    * - P6
      - Signal slew over 320 ps on about 40 top pins after the full global
        route that follows repair.

@@ -661,10 +661,10 @@ cell area. Each run has its record in this folder.
      - release_1_0.rst
    * - channel trunk trials C1, C1b, C3
      - bwl_channel
-     - tree to detailed route on copies of release 1.0's placed channel: straight stacks, then the guide move, then the 40 ps input budget (C3 shown)
-     - +14.0
+     - tree to ECO on copies of release 1.0's placed channel: straight stacks, then the guide move, then the 40 ps input budget (C3 shown, after its ECO)
+     - +12.7
      - 0
-     - -5.3 (before ECO)
+     - +4.2
      -
      - 0
      -

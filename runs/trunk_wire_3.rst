@@ -6,8 +6,8 @@ Release 1.0 reads 100.2 um of trunk wire below M5 in the channel and
 runs/trunk_wire_2.rst give attempts 1 to 4 at each level). The attempts
 below are new. Each ran on a copy of release 1.0's build folder
 (runs/release_1_0.rst): the tree stage (flow/cts.tcl) from the placed
-database of that build, then flow/route.tcl and flow/finish.tcl, at 6
-threads beside the release run. Trunk figures are the rule report's on the
+database of that build, then flow/route.tcl and flow/finish.tcl, beside the
+release run (6 threads, the detailed router 8). Trunk figures are the rule report's on the
 detailed route before any ECO, against the same build's own detailed
 route; timing is flow/finish.tcl's, on the extracted parasitics, before the
 ECO unless a row says otherwise. The release build's figures repeat the
@@ -157,7 +157,39 @@ nets: 10 on M3, 9 on M5 and 3 on M4, the longest net 3.7 um
 Not read in these trials: sign-off, flat timing and the port skew of
 runs/cts_top_ports_1.rst. The tree stage's timing moved by less than 3 ps
 at both corners, and the hold margin after the ECO rose; the port skew is
-a sign-off figure and comes with the next make signoff. C3's ECO was
-started on its finished database and was killed by the system at 30% of
-its detailed route, for memory, while release 1.0's four sign-off runs ran
-beside it; the channel's figures after the ECO are therefore not read.
+a sign-off figure and comes with the next make signoff.
+
+C3's ECO
+--------
+
+A first start of C3's ECO was killed by the system's out-of-memory killer
+at 30% of its detailed route, while release 1.0's four sign-off runs ran
+beside it. It ran again from the same finished database after they ended
+(flow/route.tcl with START=eco, then flow/finish.tcl), and routed at its
+first try:
+
+==========================  ==============  ==============
+figure                      release 1.0     C3
+                            make run
+==========================  ==============  ==============
+ECO hold buffers            58              49
+trunk wire below M5,        100.2 um        74.2 um
+  after the ECO
+  (pin access, between)     (34.9, 65.3)    (26.2, 48.0)
+nets with low pieces        44              40
+SS setup, FF hold,          +1.9, +3.4 ps   +12.7, +4.2 ps
+  after the ECO
+slew, load, fanout          0               0
+  violators
+==========================  ==============  ==============
+
+The ECO added 20.1 um to C3's 54.1 um, as it added 5.8 um in the release
+run: it reroutes the nets near its new cells, and flow/route.tcl skips the
+guide lift and the guide move at the ECO ("The ECO keeps the trunks'
+wires"), so a trunk net that the ECO rips up is routed again without them.
+Lifting and moving the guides of the trunk nets that the ECO reroutes is
+the next step for both levels.
+
+Threads: flow/route.tcl runs the detailed router at 8 threads whatever
+THREADS says, so every detailed route above ran at 8 threads, as in the
+make runs; the other steps ran at 6.

@@ -52,8 +52,10 @@ sign-off has run on them (runs/trunk_wire_3.rst):
 - The partition's least input delay is 40 ps, from the top's real launch
   (45.3 ps at FF in flat timing of release 1.0), not 0 ps, and the channel
   takes the top's guide move. On a copy the channel's trunk wire fell from
-  94.4 um to 54.1 um before its ECO, and its setup margin at SS from +2.0
-  ps to +14.0 ps.
+  94.4 um to 54.1 um before its ECO and from 100.2 um to 74.2 um after it,
+  and its setup margin at SS after the ECO from +1.9 ps to +12.7 ps, with
+  +4.2 ps of hold at FF. The ECO adds trunk wire, since it reroutes the
+  trunk nets it touches without the guide lift.
 
 The README's figures stay those of release 1.0 until a make signoff of
 these steps has run.
