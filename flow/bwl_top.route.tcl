@@ -60,8 +60,8 @@ foreach partition [instances_of bwl_channel] {
 }
 
 # Lifted trunk guides moved onto free tracks
-# flow/route.tcl calls move_trunk_guides_to_free_tracks (flow/guide_move.tcl)
-# after its guide lift, at both levels. The lift moves a
+# flow/route.tcl calls move_trunk_guides_to_free_tracks after its guide lift
+# when the level's route file defines it, as this one does. The lift moves a
 # trunk segment that the global router laid on M2 to M5 to the clock layer of
 # its direction in the same global-routing cells. Here a cell is 0.57 um
 # wide, and a reserved M7 stripe (1.344 um) or a pair of M6 supply straps
@@ -76,4 +76,7 @@ foreach partition [instances_of bwl_channel] {
 # the segment keeps its ends: M6 for a segment on M7, M5 for a segment on M6,
 # whose end cells on M6 are the blocked ones. On a copy of that make
 # signoff's global route the detailed route had 178.1 um left against 373.3
-# um, with 0 violations (runs/trunk_wire_2.rst).
+# um, with 0 violations (runs/trunk_wire_2.rst). The procedures are in
+# flow/guide_move.tcl, which the channel's route file sources as well.
+
+source $::env(FLOW_DIR)/guide_move.tcl

@@ -1,15 +1,7 @@
-# Lifted trunk guides moved onto free tracks, at both levels. flow/route.tcl
-# sources this file and calls move_trunk_guides_to_free_tracks after its
-# guide lift, on every trunk net before the first detailed route and on the
-# trunk nets that lost their wires in the ECO.
-#
-# Why at the top: flow/bwl_top.route.tcl. In the channel, on a copy of the
-# third make signoff's global route, the step took the trunk wire below M5
-# from 94.4 um to 55.8 um, but cost setup on the in_data input paths (+2.0 ps
-# became -4.1 ps at SS), which then carried about 237 ps of hold cells for a
-# minimum input delay of 0 ps (runs/trunk_wire_1.rst). The partition's
-# minimum input delay now follows the top's real launch
-# (constraints/bwl_channel.flow.sdc), so those paths carry less hold delay.
+# Lifted trunk guides moved onto free tracks, for the levels whose route
+# file sources this one (flow/bwl_top.route.tcl, flow/bwl_channel.route.tcl).
+# flow/route.tcl calls move_trunk_guides_to_free_tracks after its guide lift
+# when it is defined.
 
 # Blockers of one layer: obstructions and supply wires, as
 # {x1 y1 x2 y2} in database units
@@ -73,10 +65,7 @@ proc free_tracks {layer lo hi from to} {
   return $free
 }
 
-proc move_trunk_guides_to_free_tracks {low high {nets {}}} {
-  if {![llength $nets]} {
-    set nets [trunk_nets]
-  }
+proc move_trunk_guides_to_free_tracks {low high} {
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -97,8 +86,8 @@ proc move_trunk_guides_to_free_tracks {low high {nets {}}} {
   }
   set moved 0
   set stuck 0
-  set moved_nets 0
-  foreach net $nets {
+  set nets 0
+  foreach net [trunk_nets] {
     set net_moved 0
     foreach guide [$net getGuides] {
       set layer [$guide getLayer]
@@ -160,8 +149,8 @@ proc move_trunk_guides_to_free_tracks {low high {nets {}}} {
       incr moved
       set net_moved 1
     }
-    incr moved_nets $net_moved
+    incr nets $net_moved
   }
-  puts "trunk guides moved to free tracks: $moved segments in $moved_nets nets, $stuck without a free track nearby"
+  puts "trunk guides moved to free tracks: $moved segments in $nets nets, $stuck without a free track nearby"
   return $stuck
 }

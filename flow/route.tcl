@@ -45,9 +45,8 @@ set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.05
 # remove overflow ripped them up. Before detailed routing each such segment of
 # a trunk net moves to the clock layer of its direction, with a stack of via
 # guides at both ends. Trunk nets are those that the rule report counts
-# (trunk_nets in flow/load.tcl). The ECO passes the trunk nets whose wires it
-# removed, since the incremental global route gives them new guides.
-proc lift_trunk_guides {low high {nets {}}} {
+# (trunk_nets in flow/load.tcl).
+proc lift_trunk_guides {low high} {
   set tech [ord::get_db_tech]
   set low_level [[$tech findLayer $low] getRoutingLevel]
   set high_level [[$tech findLayer $high] getRoutingLevel]
@@ -56,13 +55,10 @@ proc lift_trunk_guides {low high {nets {}}} {
     set layer [$tech findRoutingLayer $level]
     set target([$layer getDirection]) $layer
   }
-  if {![llength $nets]} {
-    set nets [trunk_nets]
-  }
   set moved 0
   set length 0.0
-  set lifted_nets 0
-  foreach net $nets {
+  set nets 0
+  foreach net [trunk_nets] {
     set lifted 0
     foreach guide [$net getGuides] {
       set layer [$guide getLayer]
@@ -95,12 +91,10 @@ proc lift_trunk_guides {low high {nets {}}} {
       set length [expr {$length + double($long) / [[ord::get_db_block] getDbUnitsPerMicron]}]
       set lifted 1
     }
-    incr lifted_nets $lifted
+    incr nets $lifted
   }
-  puts [format "trunk guides lifted: %d segments, %.1f um, in %d nets" $moved $length $lifted_nets]
+  puts [format "trunk guides lifted: %d segments, %.1f um, in %d nets" $moved $length $nets]
 }
-
-source $::env(FLOW_DIR)/guide_move.tcl
 
 proc report_slack {stage} {
   foreach scene {slow fast} {
@@ -233,19 +227,7 @@ if {$start eq "eco"} {
     }
     lappend centres $name
   }
-  # A trunk net keeps its wires unless it has a pin on a new or resized
-  # cell, or lies within reach of a cell named by ECO_FREE. Routed again
-  # after the signals, such a net found its clock-layer tracks taken and ran
-  # on M2 to M4: on a copy of the channel's detailed route the ECO took 63
-  # of 181 trunk nets whole and added 20.1 um of trunk wire below M5
-  # (runs/trunk_wire_3.rst), while none of their new guides lay below M5.
-  set trunk {}
-  foreach net [trunk_nets] {
-    dict set trunk [$net getName] 1
-  }
-  set free_names [lsearch -all -inline -not [split [env_list ECO_FREE] " "] {}]
   set touched {}
-  set trunk_kept {}
   foreach name $centres {
     set box [[$block findInst $name] getBBox]
     set x1 [expr {[$box xMin] - $reach}]
@@ -259,19 +241,12 @@ if {$start eq "eco"} {
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-          continue
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
         }
-        if {[dict exists $trunk [$net getName]] && $net ni $nets && $name ni $free_names} {
-          dict set trunk_kept [$net getName] 1
-          continue
-        }
-        dict set touched [$net getName] $net
       }
     }
   }
-  set trunk_kept [lmap name [dict keys $trunk_kept] {expr {[dict exists $touched $name] ? [continue] : $name}}]
-  puts "eco: [llength $trunk_kept] trunk nets within reach keep their wires"
   set removed 0
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -293,25 +268,14 @@ if {$slow_wns < -45} {
   error [format "slow-corner setup %.1f ps at global route: not routing in detail" $slow_wns]
 }
 
-# Trunk guides below the clock layers are lifted, and lifted segments over
-# blocked tracks move to free ones (flow/guide_move.tcl). The ECO keeps the
-# trunks' wires, except on a trunk net with a pin on a changed cell or near
-# a cell named by ECO_FREE; the guides of such a net are lifted and moved in
-# the same way.
-if {$start eq "eco"} {
-  set rerouted {}
-  foreach net [trunk_nets] {
-    if {[$net getWire] eq "NULL"} {
-      lappend rerouted $net
-    }
+# The ECO keeps the trunks' wires, and reroutes only what it touched
+# A level's route file may add a step that moves lifted guides off blocked
+# tracks (the top's does)
+if {$start ne "eco"} {
+  lift_trunk_guides $trunk_layer $::env(MAX_ROUTING_LAYER)
+  if {[info procs move_trunk_guides_to_free_tracks] ne ""} {
+    move_trunk_guides_to_free_tracks $trunk_layer $::env(MAX_ROUTING_LAYER)
   }
-  puts "eco: [llength $rerouted] trunk nets to route again"
-} else {
-  set rerouted [trunk_nets]
-}
-if {[llength $rerouted]} {
-  lift_trunk_guides $trunk_layer $::env(MAX_ROUTING_LAYER) $rerouted
-  move_trunk_guides_to_free_tracks $trunk_layer $::env(MAX_ROUTING_LAYER) $rerouted
 }
 
 set_thread_count 8
