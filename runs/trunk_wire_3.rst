@@ -193,3 +193,56 @@ the next step for both levels.
 Threads: flow/route.tcl runs the detailed router at 8 threads whatever
 THREADS says, so every detailed route above ran at 8 threads, as in the
 make runs; the other steps ran at 6.
+
+The ECO's trunk nets (C4, C5, T3, T4)
+-------------------------------------
+
+Two forms of the ECO were tried after release 1.0, on copies of C3's
+detailed route and of T2's (with a flow/finish.tcl run on T2's
+5_2_route.odb for the parasitics before the ECO). The flow scripts of
+commit 9f8cfbc ran them; commit 75d1dea reverted both forms, so the ECO of
+release 1.1 is C3's and T2's.
+
+Guide lift of the rerouted trunk nets (C4 in the channel, T3 at the top).
+After the incremental global route, the trunk nets that the ECO had
+stripped of their wires got the guide lift and the guide move of the
+first route. The ECO stripped 63 of the channel's 181 trunk nets and 141
+of the top's 533 whole, since each had a pin within 2 um of a new cell.
+The lift found no guide segment below the clock layers in either (``trunk
+guides lifted: 0 segments``), and the move found none on a blocked track.
+C4 stopped after its detailed route (0 violations), because its script file
+was changed while it ran, and T3 was stopped in its detailed route to keep
+memory for the release run; neither reached a rule report. The logs show
+that the lift has nothing to do there: the new guides of those nets
+already lie on the clock layers.
+
+Trunk wires kept (C5 in the channel, T4 at the top). A trunk net kept its
+wires unless it had a pin on a new or resized cell, or lay near a cell
+named by ECO_FREE. No trunk net lost its wires at either level (63 and 141
+kept), and the detailed router was left to repair around the new cells:
+
+==========================  ==============  ==============  ==============  ==============
+figure                      C3: nets        C5: trunk       T2: nets        T4: trunk
+                            routed again    wires kept      routed again    wires kept
+==========================  ==============  ==============  ==============  ==============
+trunk wire below the        74.2 um         100.0 um        31.9 um         40.3 um
+  clock layers, after ECO
+  (pin access, between)     (26.2, 48.0)    (30.1, 69.9)    (17.4, 14.6)    (25.1, 15.1)
+nets with low pieces        40              45              19              22
+pieces under 1 um           1,966,          1,997,          1,616,          1,606,
+                            275.7 um        280.7 um        169.3 um        167.7 um
+ECO hold buffers            49              49              72              72
+SS setup, FF hold           +12.7, +4.2 ps  +13.6, +3.9 ps  +65.1, +10.3 ps +65.1, +10.7 ps
+tries (DRT-1231 stops)      1               2               1               1
+==========================  ==============  ==============  ==============  ==============
+
+Keeping the wires is worse at both levels. The detailed router's repair
+rips up trunk wire in the regions around the new cells and routes it again
+after the signals, as when the ECO routes the whole net again, and it
+lays the repaired parts on M2 to M4 (the channel's longest net,
+clknet_0_u_octave_decimator/g_window[0].u_window_gate.gated_clk, read
+11.9 um before the ECO, 10.0 um after C3's and 17.9 um after C5's). C5 stopped once with DRT-1231 at
+u_octave_decimator/g_window[6].even_samples[104] and routed at its second
+try. What is left after the ECO at both levels comes from routing the
+trunks after the signals; the next step is a detailed route of the trunk
+nets ahead of the signals, not a change to the ECO.
