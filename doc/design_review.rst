@@ -309,8 +309,12 @@ its cause, and its run records give the figures before and after.
        level); after release 1.0, trunk-fed pins placed clear of the
        straps, abutted padding chains and the partition's 40 ps input
        budget gave 74.2 um in the channel and 31.9 um at the top after
-       their ECOs on copies of its build (runs/trunk_wire_3.rst), not yet
-       in a make run
+       their ECOs on copies of its build (runs/trunk_wire_3.rst); release
+       1.1, with these steps in the flow, reads 74.2 um in the channel and
+       23.7 um at the top (own checks round 8, runs/release_1_1.rst); the
+       channel's trunk nets routed first with fixed wires gave 63.2 um
+       before the ECO, against 54.1 um, since the octave decimator's
+       window-gate trunks share one M6 row (runs/trunk_wire_4.rst)
    * - P6
      - Signal slew over 320 ps on about 40 top pins after the full global
        route that follows repair.

@@ -92,16 +92,16 @@ insertion delay, so the chip's clock tree must balance against it:
 =========  ==================  ==================  ==================
 clock      SS (min to max)     TT (min to max)     FF (min to max)
 =========  ==================  ==================  ==================
-clk_dsp    127 to 429 ps       97 to 336 ps        80 to 283 ps
-clk_reg    110 to 128 ps       84 to 98 ps         69 to 81 ps
+clk_dsp    125 to 416 ps       95 to 326 ps        79 to 275 ps
+clk_reg    109 to 128 ps       82 to 97 ps         67 to 80 ps
 =========  ==================  ==================  ==================
 
 These figures are the rising-edge clock-tree paths
 (min_clock_tree_path and max_clock_tree_path) of the functional models
-that ``make DESIGN=bwl_top handoff`` wrote in release 1.0; the shift models
-carry the same tree. Falling edges are up to 42 ps later at SS. Sign-off
-reads a mean clk_dsp arrival of 401 ps at SS at the top's own registers
-(top sign-off 7, release 1.0). Both resets are asynchronous
+that ``make DESIGN=bwl_top handoff`` wrote in release 1.1; the shift models
+carry the same tree. Falling edges are up to 43 ps later at SS. Sign-off
+reads a mean clk_dsp arrival of 394 ps at SS at the top's 842 port
+registers (top sign-off 8, release 1.1). Both resets are asynchronous
 active-low pins that are synchronized inside, and each domain can be reset
 alone.
 

@@ -679,3 +679,43 @@ cell area. Each run has its record in this folder.
      - 0
      -
      - trunk_wire_3.rst
+   * - channel sign-off 11
+     - bwl_channel
+     - release 1.1 make signoff, sign-off PASS; PASS under the release bars
+     - +12.7
+     - 0
+     - +4.2
+     -
+     - 0
+     - 5,595
+     - release_1_1.rst
+   * - top sign-off 8
+     - bwl_top
+     - release 1.1 make signoff, sign-off OPEN (ir, drc tool rows); FAIL under the release bars on the same two rows
+     - +45.1
+     - 0
+     - +9.8
+     -
+     - 1,828
+     - 3,588
+     - release_1_1.rst
+   * - own checks, round 8
+     - both
+     - flat timing, rules, strap drop, nested pins, scan shift, four-state, in the release 1.1 run; rules fail on trunk wire (74.2 and 23.7 um)
+     - +15.0 flat
+     - 0 flat
+     - +4.2 flat
+     -
+     -
+     -
+     - release_1_1.rst
+   * - channel trunk trial C6
+     - bwl_channel
+     - detailed route on a copy of release 1.1's channel global route: trunk nets first, with fixed wires (63.2 um, not taken)
+     - +19.1
+     - 0
+     - -6.1 (before ECO)
+     -
+     - 0
+     -
+     - trunk_wire_4.rst

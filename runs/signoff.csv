@@ -3,32 +3,32 @@ bwl_channel,bench_bypass_latency_cycles,5
 bwl_channel,bench_samples_per_cycle,8
 bwl_channel,bench_workload_end_ns,39747.3
 bwl_channel,bench_workload_start_ns,34146.1
-bwl_channel,cell_area_um2,5609.23
+bwl_channel,cell_area_um2,5594.59
 bwl_channel,core_area_um2,11919.2
 bwl_channel,die_area_um2,12358.8
 bwl_channel,excepted_endpoints,0
 bwl_channel,exceptions,2
-bwl_channel,hold_slack_ns,0.003378
+bwl_channel,hold_slack_ns,0.004189
 bwl_channel,period_ns,0.909
-bwl_channel,power_mw,54.6729
-bwl_channel,setup_slack_ns,0.001032
+bwl_channel,power_mw,54.6365
+bwl_channel,setup_slack_ns,0.012678
 bwl_channel,synth_cells,34942
 bwl_channel,timed_endpoints,22424
-bwl_channel,wire_length_um,166050
+bwl_channel,wire_length_um,165417
 bwl_top,bench_bypass_latency_cycles,5
 bwl_top,bench_samples_per_cycle,8
 bwl_top,bench_workload_end_ns,39747.3
 bwl_top,bench_workload_start_ns,34146.1
-bwl_top,cell_area_um2,3605.47
+bwl_top,cell_area_um2,3587.54
 bwl_top,core_area_um2,96155.9
 bwl_top,die_area_um2,96867.8
 bwl_top,excepted_endpoints,1176
 bwl_top,exceptions,14
-bwl_top,hold_slack_ns,0.009388
+bwl_top,hold_slack_ns,0.009824
 bwl_top,max_delays_ns,0.909
 bwl_top,period_ns,0.909
-bwl_top,power_mw,299.295
-bwl_top,setup_slack_ns,0.061845
+bwl_top,power_mw,298.68
+bwl_top,setup_slack_ns,0.04513
 bwl_top,synth_cells,16920
 bwl_top,timed_endpoints,19910
-bwl_top,wire_length_um,343269
+bwl_top,wire_length_um,343808

@@ -11,54 +11,37 @@ the top `bwl_top`.
 
 ![bwl_top](runs/bwl_top_routed.png)
 
-**Release 1.0 is commit 4cd657f.** One `make signoff` of that commit
+**Release 1.1 is commit 27bfbc3.** One `make signoff` of that commit
 rebuilt both levels from an empty build folder in a fresh clone, and the
 hand-off of both levels and `signoff run --release` of both followed on the
-same build without a stop (runs/release_1_0.rst; release notes in
-doc/releases.rst). Every figure of the fifth make signoff repeated to the
-digit.
+same build without a stop (runs/release_1_1.rst; release notes in
+doc/releases.rst). Against release 1.0 (commit 4cd657f) it carries
+straight via stacks at every trunk-fed pin and abutted padding chains at
+both levels, the guide move in the channel and a least input delay of 40 ps
+at the partition's inputs (runs/trunk_wire_3.rst).
 
 - Signed off: the channel partition `bwl_channel`, SIGNOFF PASS, and PASS
   under the release bars.
 - Not signed off: the top `bwl_top`. It passes 28 checks, fails none, and
   is OPEN on two rows of `signoff/pending` that start with `tool:` (IR
   drop and DRC, see below), so it fails the release bars.
-- Not met: the rule report's clock-trunk wire below the trunk layers,
-  100.2 um in the channel and 92.4 um at the top against zero, with four
-  recorded attempts at each level (runs/trunk_wire_1.rst,
-  runs/trunk_wire_2.rst). What is left at the top is mostly jogs of 1.0 to
-  1.75 um at the input pins of leaf buffers, 42.1 um of it inside the leaf
-  padding chains; in the channel, jogs beside trunk-fed pins, more than
-  half of them at pins under the supply straps (runs/trunk_wire_3.rst), and
-  the best step there (55.8 um on a copy) cost setup on its input ports,
-  where it has 1.0 ps. `make handoff` therefore ends with
-  an error at both levels after writing every view.
+- Not met: the rule report's clock-trunk wire below the trunk layers.
+  The channel reads 54.1 um after its detailed route and 74.2 um after its
+  ECO (release 1.0: 94.4 and 100.2 um); the top reads 22.8 and 23.7 um
+  (release 1.0: 94.7 and 92.4 um), against zero. What is left in the
+  channel is mostly trunk nets of the octave decimator that share one M6
+  row and take M4 beside it, and trunk nets that the ECO routes again;
+  routing the trunks first with fixed wires did not lower it
+  (runs/trunk_wire_4.rst). `make handoff` therefore ends with an error at
+  both levels after writing every view.
 - Open besides: top mutants 96, 100 and 103 survive and are not proved
   equivalent (runs/mutants_round3.rst).
 
-Flat timing of both levels together passes in every mode and corner.
-
-**After release 1.0** (commits after 4cd657f) the flow carries the first
-steps of release 1.1, whose aim is zero trunk wire at both levels. They
-were judged on copies of release 1.0's build, not by a make run, and no
-sign-off has run on them (runs/trunk_wire_3.rst):
-
-- Straight stacks and abutted chains (flow/clock_pins.tcl, both levels):
-  every trunk-fed input pin is placed clear of supply straps and reserved
-  stripes, and each chain of one-load buffers, such as the top's leaf
-  padding, is placed in one row with each cell abutting the next. On a copy
-  the top's trunk wire fell from 92.4 um to 31.9 um after its ECO, with
-  +65.1 ps of setup and +10.3 ps of hold.
-- The partition's least input delay is 40 ps, from the top's real launch
-  (45.3 ps at FF in flat timing of release 1.0), not 0 ps, and the channel
-  takes the top's guide move. On a copy the channel's trunk wire fell from
-  94.4 um to 54.1 um before its ECO and from 100.2 um to 74.2 um after it,
-  and its setup margin at SS after the ECO from +1.9 ps to +12.7 ps, with
-  +4.2 ps of hold at FF. The ECO adds trunk wire, since it reroutes the
-  trunk nets it touches without the guide lift.
-
-The README's figures stay those of release 1.0 until a make signoff of
-these steps has run.
+Flat timing of both levels together passes in every mode and corner. At FF
+the earliest data at a partition input arrives 37.5 ps after the
+partition's mean register clock, 2.5 ps less than the 40 ps that the
+partition's constraints assume; flat hold across the boundary still meets
+by 8.3 ps (runs/release_1_1.rst).
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
@@ -68,37 +51,36 @@ test, given in its commit message and its run record.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`):
-channel sign-off 10, top sign-off 7 and own checks round 7, all in the
-release 1.0 run of runs/release_1_0.rst at commit 4cd657f, which repeated
-the fifth make signoff (runs/make_signoff_5.rst) to the digit. IR and
+channel sign-off 11, top sign-off 8 and own checks round 8, all in the
+release 1.1 run of runs/release_1_1.rst at commit 27bfbc3. IR and
 power figures rest on the assumed SRAM power, and every path through an
 SRAM uses its typical-only view, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +1.0 ps; top +61.8 ps; flat +13.2 ps | channel sign-off 10, top sign-off 7, flat timing |
-| clk_dsp, hold at FF | 8 ps uncertainty | channel +3.4 ps; top +9.4 ps; flat +3.4 ps (+13.2 ps at SS) | channel sign-off 10, top sign-off 7, flat timing |
-| scan shift at 100 MHz | both clocks | setup +6.65 ns channel; top +90 ps on a crossing path bound to 909 ps; hold as in function | channel sign-off 10, top sign-off 7 |
+| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +12.7 ps; top +45.1 ps; flat +15.0 ps | channel sign-off 11, top sign-off 8, flat timing |
+| clk_dsp, hold at FF | 8 ps uncertainty | channel +4.2 ps; top +9.8 ps; flat +4.2 ps (+19.5 ps at SS) | channel sign-off 11, top sign-off 8, flat timing |
+| scan shift at 100 MHz | both clocks | setup +6.64 ns channel; top +130.6 ps on a crossing path bound to 909 ps; hold as in function | channel sign-off 11, top sign-off 8 |
 | throughput | 8 samples in and out per channel per cycle | 8 in every bench run | bench, `samples_per_cycle` |
 | limiter-off latency | at most 6 cycles | 5 cycles | bench, `bypass_latency_cycles` |
-| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,218 placed a partition and 23,665 top | first synthesis, channel sign-off 10, top sign-off 7 |
+| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,075 placed a partition and 23,555 top | first synthesis, channel sign-off 11, top sign-off 8 |
 | SRAMs | 36 planned; 32 at three lanes | 6 a partition, 8 top, 32 | first synthesis |
-| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top sign-off 7 |
+| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top sign-off 8 |
 | partition utilization at start | 53% | 52.97% | channel place 1 |
 | channels between partitions | at most 12 um | 11.84 to 11.89 um | floorplan check |
 | layers | partition M1-M6, top M1-M7, M8/M9 power | as specified | routing check |
 | SLVT share | at most 32% | channel 21.0%, top 0% | rule report |
-| clock-pin slew | 60 ps at TT | channel 35.9 ps, top 26.9 ps | channel sign-off 10, top sign-off 7 |
-| port skew | 5% of the period (45.5 ps) | channel 31.9 ps, top 27.6 ps | channel sign-off 10, top sign-off 7 |
-| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.14% in sign-off (open, tool row), 0.096% from the M9 straps to the partition pins by `make strap-drop` (estimate) | channel sign-off 10, top sign-off 7, strap drop |
-| DRC, LVS | no class beyond a stock block's | channel 0; top 1,857 M4.W.3 markers on the partition's SRAM pins (open, tool row), every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 10, top sign-off 7, nested pins |
-| clock trunks below their layers | 0 | channel 100.2 um, top 92.4 um (open); left out as pin access and via landings, pieces under 1 um: 2,013 (324.8 um) and 2,304 (410.6 um) | rule report |
+| clock-pin slew | 60 ps at TT | channel 27.7 ps, top 31.3 ps | channel sign-off 11, top sign-off 8 |
+| port skew | 5% of the period (45.5 ps) | channel 35.4 ps, top 23.2 ps | channel sign-off 11, top sign-off 8 |
+| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.14% in sign-off (open, tool row), 0.096% from the M9 straps to the partition pins by `make strap-drop` (estimate) | channel sign-off 11, top sign-off 8, strap drop |
+| DRC, LVS | no class beyond a stock block's | channel 0; top 1,828 M4.W.3 markers on the partition's SRAM pins (open, tool row), every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 11, top sign-off 8, nested pins |
+| clock trunks below their layers | 0 | channel 74.2 um, top 23.7 um (open); left out as pin access and via landings, pieces under 1 um: 1,966 (275.7 um) and 1,581 (163.1 um) | rule report, own checks round 8 |
 | padding violations | 0 | 0 at both levels | rule report |
 | reserved M7 tracks | 25% in even stripes | 25.95% (1,785 of 6,878 tracks, 85 stripes) | rule report, floorplan check |
 | keep-out 25 x 25 um | no cells, no wire below M8 | 0 shapes, 0 cells | rule report, floorplan check |
 | scan chains | balanced, each ending near its port | 16 of 1,323 to 1,325 flops, 3 of 1,317 to 1,318, 1 of 155; every chain shifts | floorplan check, scan shift |
-| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 7 |
-| power | none given | 54.7 mW a channel, 299.3 mW in all (estimate) | channel sign-off 10, top sign-off 7 |
+| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 8 |
+| power | none given | 54.6 mW a channel, 298.7 mW in all (estimate) | channel sign-off 11, top sign-off 8 |
 
 ## Layout of the repository
 
