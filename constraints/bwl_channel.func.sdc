@@ -29,18 +29,18 @@ set dsp [at_mean_arrival clk_dsp]
 set channel_inputs [get_ports {rst_n in_data* cfg_enable cfg_rate* cfg_shape* restart
     coef_req coef_write coef_addr* coef_wdata*}]
 set channel_outputs [get_ports {out_data* out_valid coef_ack coef_err coef_rdata*}]
-# Minimum input delay from the top's real launch. Flat timing of release
-# 1.0's routed levels at FF (scripts/flat_timing.tcl with BOUNDARY=1) gives
-# the earliest data at any input pin of the four partitions 45.3 ps after
-# the partition's mean register clock: the top's launch register clocked up
-# to 6 ps off that mean, its clock-to-output of at least 34.8 ps, and the
-# inverter that drives the pin. SS gives 78.6 ps. The partition takes 40 ps,
-# 5 ps below the least, for the top's tree to move between builds. With 0 ps
-# the in_data paths carried about 237 ps of hold cells at SS
-# (runs/trunk_wire_1.rst). The top's own hold repair still meets the
-# partition model's hold check at each pin, and flat timing checks the
-# boundary in every mode and corner.
-set_input_delay {*}$dsp -min 40 $channel_inputs
+# Minimum input delay from the top's real launch, as a bound. Flat timing of
+# release 1.0's routed levels at FF gave the earliest data at any input pin
+# of the four partitions 45.3 ps after the partition's mean register clock
+# (the top's launch register clocked up to 6 ps off that mean, its
+# clock-to-output of at least 34.8 ps, and the inverter that drives the pin),
+# and release 1.1's gave 37.5 ps, below the 40 ps taken then. The partition
+# now takes 30 ps, 7.5 ps below release 1.1's least, and the flat-timing
+# check of every make signoff (scripts/flat_timing.tcl) fails when the
+# least arrival at any partition input falls below this figure in either
+# mode at either corner. With 0 ps the in_data paths carried about 237 ps of
+# hold cells at SS (runs/trunk_wire_1.rst).
+set_input_delay {*}$dsp -min 30 $channel_inputs
 set_input_delay {*}$dsp -max 545 $channel_inputs
 set_output_delay {*}$dsp -min 0 $channel_outputs
 set_output_delay {*}$dsp -max 545 $channel_outputs

@@ -2,6 +2,10 @@
 # the saved global route, and START=eco repairs hold on the routed database
 # with the parasitics that finish.tcl extracted.
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/trunk_route.tcl
+# The guide move, which both levels' route files source too, is read here
+# as well, since a run with START=detail reads no level route file
+source $::env(FLOW_DIR)/guide_move.tcl
 set reports $::env(REPORTS)
 set start [expr {[info exists ::env(START)] ? $::env(START) : "global"}]
 set odb [dict get {global 4_cts.odb detail 5_1_grt.odb eco 5_2_route.odb} $start]
@@ -221,14 +225,25 @@ if {$start eq "eco"} {
   # reach of them lose their wires too, since wires of other nets over such
   # a pin had closed its access.
   set centres $added
+  set freed {}
   foreach name [lsearch -all -inline -not [split [env_list ECO_FREE] " "] {}] {
     if {[$block findInst $name] eq "NULL"} {
       error "eco: no instance $name"
     }
     lappend centres $name
+    lappend freed $name
+  }
+  # A clock-trunk net keeps its fixed wires near a new cell, and loses them
+  # only with a pin on a new or resized cell, or near a cell that make frees
+  # (flow/trunk_route.tcl)
+  set trunks {}
+  foreach net [trunk_nets] {
+    dict set trunks [$net getName] 1
   }
   set touched {}
+  set kept_trunks {}
   foreach name $centres {
+    set free [expr {$name in $freed}]
     set box [[$block findInst $name] getBBox]
     set x1 [expr {[$box xMin] - $reach}]
     set y1 [expr {[$box yMin] - $reach}]
@@ -241,12 +256,21 @@ if {$start eq "eco"} {
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
         }
+        if {!$free && [dict exists $trunks [$net getName]] && $net ni $nets} {
+          dict set kept_trunks [$net getName] 1
+          continue
+        }
+        dict set touched [$net getName] $net
       }
     }
   }
+  foreach name [dict keys $touched] {
+    dict unset kept_trunks $name
+  }
+  puts "eco: [dict size $kept_trunks] trunk nets near new cells keep their wires"
   set removed 0
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -268,20 +292,33 @@ if {$slow_wns < -45} {
   error [format "slow-corner setup %.1f ps at global route: not routing in detail" $slow_wns]
 }
 
-# The ECO keeps the trunks' wires, and reroutes only what it touched
-# A level's route file may add a step that moves lifted guides off blocked
-# tracks (the top's does)
+# Lifted guides move off blocked and shared tracks (flow/guide_move.tcl)
 if {$start ne "eco"} {
   lift_trunk_guides $trunk_layer $::env(MAX_ROUTING_LAYER)
-  if {[info procs move_trunk_guides_to_free_tracks] ne ""} {
-    move_trunk_guides_to_free_tracks $trunk_layer $::env(MAX_ROUTING_LAYER)
-  }
+  move_trunk_guides_to_free_tracks $trunk_layer $::env(MAX_ROUTING_LAYER)
 }
 
+# A trial's switch: trunk nets first, alone between the given layers
+# (flow/trunk_route.tcl, runs/trunk_wire_5.rst); not used by the flow
+if {[env_list TRUNK_PASS_LAYERS] ne ""} {
+  route_trunks_alone {*}[env_list TRUNK_PASS_LAYERS] $reports
+}
+# The ECO routes around the trunks' fixed wires
+if {$start eq "eco"} {
+  fix_trunk_wires
+}
+
+# The detailed router runs at 8 threads whatever THREADS is: its result
+# depends on the thread count, and 8 is the count that every recorded run
+# used, so a run repeats exactly on a machine with another core count.
 set_thread_count 8
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(OUT)/maze.log \
   -drc_report_iter_step 10 -verbose 1
 set_thread_count $::env(THREADS)
+
+# The trunks' wires are fixed from here on, so that no later detailed route
+# rips them up
+fix_trunk_wires
 
 check_antennas -report_file $reports/route_antennas.rpt
 save_stage [expr {$start eq "eco" ? "5_3_eco.odb" : "5_2_route.odb"}]

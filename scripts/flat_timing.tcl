@@ -153,69 +153,85 @@ puts "\nWorst hold paths across a partition boundary"
 report_checks -through $boundary -path_delay min -group_path_count 5 -format end
 report_checks -through $boundary -path_delay max -fields {fanout cap slew} -digits 1
 
-# With BOUNDARY=1: the earliest data at the partitions' input pins against
-# the mean clk_dsp arrival at each partition's own registers, in the frame of
-# the partition's port budgets (constraints/bwl_channel.flow.sdc). The least
-# over every pin is the partition's real minimum input delay at this corner.
-if {[info exists ::env(BOUNDARY)] && $::env(BOUNDARY)} {
-  set scene [lindex [sta::scenes] 0]
-  set means {}
-  dict for {pin corners} [dict get [::clock_arrival::all_latencies] clk_dsp] {
-    if {[regexp {^(u_channel[0-3])/} [sta::get_full_name $pin] -> copy]} {
-      dict lappend means $copy [lindex [dict values $corners] 0]
-    }
-  }
-  set least {}
-  foreach copy [lsort [dict keys $means]] {
-    set values [dict get $means $copy]
-    set mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
-    set groups {}
-    # The earliest path through each input pin: the data's arrival at the
-    # top's driver of the pin, and at the first cell inside the partition
-    foreach pin [get_pins -quiet "$copy/in_data* $copy/cfg_* $copy/restart $copy/rst_n $copy/coef_*"] {
-      if {[get_property $pin direction] ne "input"} {
-        continue
-      }
-      set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
-      if {![llength $paths]} {
-        continue
-      }
-      set outside ""
-      set inside ""
-      foreach point [get_property [lindex $paths 0] points] {
-        set name [get_full_name [get_property $point pin]]
-        if {[string match "$copy/*" $name]} {
-          set inside [get_property $point arrival]
-          break
-        }
-        set outside [get_property $point arrival]
-      }
-      if {$outside eq "" || $inside eq ""} {
-        continue
-      }
-      regsub {\[.*$} [get_full_name $pin] {} group
-      set group [string range $group [string length $copy/] end]
-      foreach {key value} [list $group [expr {$outside - $mean}] $group,inside [expr {$inside - $mean}]] {
-        if {![dict exists $groups $key] || $value < [dict get $groups $key]} {
-          dict set groups $key $value
-        }
-      }
-    }
-    if {![dict size $groups]} {
-      fail "no arrival at the input pins of $copy"
-    }
-    dict for {group value} $groups {
-      if {[string match *,inside $group]} {
-        continue
-      }
-      puts [format "boundary %s %s: register mean %.1f ps, earliest data into %s: %.1f ps after it at the top's driver, %.1f ps at the first cell inside" \
-        $::env(CORNER) $copy $mean $group $value [dict get $groups $group,inside]]
-      lappend least $value
-    }
-  }
-  puts [format "boundary %s: earliest data at a partition input %.1f ps after the partition's mean register clock" \
-    $::env(CORNER) [tcl::mathfunc::min {*}$least]]
+# The partition's input budget as a bound: the earliest data at the
+# partitions' input pins against the mean clk_dsp arrival at each
+# partition's own registers, in the frame of the partition's port budgets.
+# The least over every pin is the partition's real minimum input delay at
+# this corner, and it must not fall below the least input delay that the
+# partition's constraints of this mode take (CHANNEL_SDC names another file
+# for a test). Release 1.1 took 40 ps where its own top gave 37.5 ps at FF.
+set channel_sdc [expr {[info exists ::env(CHANNEL_SDC)] ? $::env(CHANNEL_SDC) : "constraints/bwl_channel.$mode.sdc"}]
+if {![file readable $channel_sdc]} {
+  fail "cannot read $channel_sdc"
 }
+set file [open $channel_sdc]
+set budgets [regexp -all -inline -line {^\s*set_input_delay\s+\{\*\}\$dsp\s+-min\s+(\S+)\s+\$channel_inputs\s*$} [read $file]]
+close $file
+if {[llength $budgets] != 2 || ![string is double -strict [lindex $budgets 1]]} {
+  fail "no single least input delay on \$channel_inputs in $channel_sdc"
+}
+set budget [lindex $budgets 1]
+set scene [lindex [sta::scenes] 0]
+set means {}
+dict for {pin corners} [dict get [::clock_arrival::all_latencies] clk_dsp] {
+  if {[regexp {^(u_channel[0-3])/} [sta::get_full_name $pin] -> copy]} {
+    dict lappend means $copy [lindex [dict values $corners] 0]
+  }
+}
+set least {}
+foreach copy [lsort [dict keys $means]] {
+  set values [dict get $means $copy]
+  set mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+  set groups {}
+  # The earliest path through each input pin: the data's arrival at the
+  # top's driver of the pin, and at the first cell inside the partition
+  foreach pin [get_pins -quiet "$copy/in_data* $copy/cfg_* $copy/restart $copy/rst_n $copy/coef_*"] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
+    if {![llength $paths]} {
+      continue
+    }
+    set outside ""
+    set inside ""
+    foreach point [get_property [lindex $paths 0] points] {
+      set name [get_full_name [get_property $point pin]]
+      if {[string match "$copy/*" $name]} {
+        set inside [get_property $point arrival]
+        break
+      }
+      set outside [get_property $point arrival]
+    }
+    if {$outside eq "" || $inside eq ""} {
+      continue
+    }
+    regsub {\[.*$} [get_full_name $pin] {} group
+    set group [string range $group [string length $copy/] end]
+    foreach {key value} [list $group [expr {$outside - $mean}] $group,inside [expr {$inside - $mean}]] {
+      if {![dict exists $groups $key] || $value < [dict get $groups $key]} {
+        dict set groups $key $value
+      }
+    }
+  }
+  if {![dict size $groups]} {
+    fail "no arrival at the input pins of $copy"
+  }
+  dict for {group value} $groups {
+    if {[string match *,inside $group]} {
+      continue
+    }
+    puts [format "boundary %s %s: register mean %.1f ps, earliest data into %s: %.1f ps after it at the top's driver, %.1f ps at the first cell inside" \
+      $::env(CORNER) $copy $mean $group $value [dict get $groups $group,inside]]
+    lappend least $value
+  }
+}
+if {![llength $least]} {
+  fail "no arrival at a partition input"
+}
+set least [tcl::mathfunc::min {*}$least]
+puts [format "boundary %s: earliest data at a partition input %.1f ps after the partition's mean register clock, budget %.1f ps (%s), margin %.1f ps" \
+  $::env(CORNER) $least $budget $channel_sdc [expr {$least - $budget}]]
 
 puts ""
 puts [format "%-6s %-6s %-10s %-11s %12s %12s %12s" mode corner parasitics clocks "setup (ps)" "TNS (ps)" "hold (ps)"]
@@ -224,5 +240,8 @@ puts [format "%-6s %-6s %-10s %-11s %12.1f %12.1f %12.1f" $mode $::env(CORNER) [
   [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
 if {$setup < 0 || $hold < 0} {
   fail "negative slack in $mode at $::env(CORNER)"
+}
+if {$least < $budget} {
+  fail [format "earliest data at a partition input %.1f ps after the partition's mean register clock, below its least input delay of %.1f ps" $least $budget]
 }
 puts "PASS: flat timing $mode $::env(CORNER)"

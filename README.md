@@ -147,3 +147,9 @@ in for each:
 
 `build/` should be a link to a folder outside the checkout (for example
 under /var/cache), so that every CI and release run starts empty.
+
+The OpenROAD stages run at `THREADS` threads (8 unless set), but
+flow/route.tcl runs the detailed router at 8 threads whatever `THREADS`
+is. The detailed router's result can change with its thread count, so a build
+repeats a recorded one exactly only at 8 router threads, as in the
+release 1.1 run (runs/release_1_1.rst).
