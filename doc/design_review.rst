@@ -314,7 +314,10 @@ its cause, and its run records give the figures before and after.
        23.7 um at the top (own checks round 8, runs/release_1_1.rst); the
        channel's trunk nets routed first with fixed wires gave 63.2 um
        before the ECO, against 54.1 um, since the octave decimator's
-       window-gate trunks share one M6 row (runs/trunk_wire_4.rst)
+       window-gate trunks share one M6 row (runs/trunk_wire_4.rst); trunk
+       nets alone on M5-M6 found no route, a free track for each guide
+       segment gave 57.5 um, and the ECO that keeps fixed trunk wires
+       added none (57.5 um before and after it, runs/trunk_wire_5.rst)
    * - P6
      - Signal slew over 320 ps on about 40 top pins after the full global
        route that follows repair.
@@ -415,3 +418,52 @@ that covers it.
        both levels.
      - release 1.0's rule report: 2,013 pieces of 324.8 um in the
        channel, 2,304 of 410.6 um at the top (runs/release_1_0.rst)
+
+Review of release 1.1
+---------------------
+
+Three findings of the review of release 1.1, each with the record that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 32 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The partition's least input delay of 40 ps was not a bound: release
+       1.1's own flat run at FF put u_channel1's in_data at 37.5 ps after
+       the partition's mean register clock.
+     - serious
+     - The partition takes 30 ps in all three of its constraint files and
+       its sign-off configuration, and the flat-timing check of every
+       ``make signoff`` reports the least arrival at the partition inputs
+       against that budget in both modes at both corners and fails when
+       it is below.
+     - runs/input_budget_1.rst: 37.5 ps against 30 ps (margin 7.5 ps) on a
+       rebuild of release 1.1's flow at FF in func; the check fails on a
+       budget of 60 ps and on constraints without a budget; no hold cell
+       added in the channel up to its detailed route
+       (runs/checks_fail_once.rst)
+   * - G2
+     - Top setup fell from +61.8 to +45.1 ps at SS in release 1.1, and its
+       worst path was not recorded.
+     - minor
+     - The path is read: the deskew's cycle count decoded into the sample
+       shifter's select, through a BUFx10 of 78 loads and a BUFx6f of 42,
+       780.5 ps from the launch clock pin, met with three abutted padding
+       buffers (62.9 ps) at the capture clock's leaf. Release 1.0 was not
+       rebuilt, so the share of the abutted chains in the loss is not
+       measured.
+     - runs/top_setup_1_1.rst (open as to release 1.0's path)
+   * - G3
+     - flow/route.tcl runs the detailed router at 8 threads whatever
+       THREADS is, and neither the script nor the README said so.
+     - minor
+     - Both say so, and that a build repeats a recorded one exactly only
+       at 8 router threads.
+     - flow/route.tcl, README (Commands)

@@ -1344,14 +1344,14 @@ M5 and 91 ps with the platform's average signal wire. We give the top
 partition keeps 909 - 545 - 27 = 337 ps for its own pin and first or last
 register, several times what a register placed at the pin needs.
 
-============================================================  ===========  ===========
-ports                                                         input        output
-============================================================  ===========  ===========
+============================================================  ============  ============
+ports                                                         input         output
+============================================================  ============  ============
 rst_n, in_data, cfg_enable, cfg_rate, cfg_shape, restart      30 to 545 ps
 coef_req, coef_write, coef_addr, coef_wdata                   30 to 545 ps
-out_data, out_valid, coef_ack, coef_err, coef_rdata                        0 to 545 ps
-scan_in, scan_out                                             0 to 30%     0 to 30%
-============================================================  ===========  ===========
+out_data, out_valid, coef_ack, coef_err, coef_rdata                         0 to 545 ps
+scan_in, scan_out                                             0 to 30%      0 to 30%
+============================================================  ============  ============
 
 The least input delay, 30 ps, is a bound on the top's real launch. Flat
 timing of release 1.0's routed levels at FF put the earliest data at any

@@ -37,15 +37,22 @@ check_floorplan.tcl  placed top of the previous outline,          FAIL on aspect
 (aspect, channels)   440.208 x 179.820 um with 8.1 um channels    2.44805, exit 1
 check_floorplan.tcl  early top placement with two reserved M7      FAIL, periods {15360 5120} dbu,       PASS
 (reserved tracks)    stripes in the middle removed                 exit 1
-check_floorplan.tcl  early top placement with the four westmost    FAIL, 1,701 of 6,878 tracks           PASS
-(reserved tracks)    reserved M7 stripes removed                   (24.73%), exit 1
+check_floorplan.tcl  early top placement with the four westmost   FAIL, 1,701 of 6,878 tracks           PASS
+(reserved tracks)    reserved M7 stripes removed                  (24.73%), exit 1
 strap_drop.tcl       routed top of the first make signoff with    FAIL, the u_channel1 VDD stack at x   PASS
-(via stacks)         the six M8-to-M9 VDD vias at x 381.04 um      381.04 um has 2 of its 3 via levels,
+(via stacks)         the six M8-to-M9 VDD vias at x 381.04 um      381.04 um has 2 of its 3 via levels
                      over u_channel1 removed                      exit 1
-nested_pins.py       tests/cases/nested_pins (make_case.py): one  FAIL, 2 of 4 M4.W.3 edges off the    PASS
+nested_pins.py       tests/cases/nested_pins (make_case.py): one  FAIL, 2 of 4 M4.W.3 edges off the     PASS
                      fakeram7_128x64 and two 0.216 x 0.096 um     SRAM pins, at x 20.000 and 20.216
                      M4 pads, one on its VDD pin, one beyond the  um, exit 1
                      pins' end
+flat_timing.tcl      routed levels of a rebuild of release 1.1,   FAIL, earliest data 37.5 ps after     PASS
+(input budget)       func at FF, CHANNEL_SDC =                    the mean register clock, below its    (37.5
+                     tests/cases/flat_budget/above_least.sdc      least input delay of 60.0 ps, exit 1  against
+                     (least input delay 60 ps)                                                          30 ps)
+flat_timing.tcl      the same, CHANNEL_SDC =                      FAIL, no single least input delay on  PASS
+(input budget)       tests/cases/flat_budget/no_budget.sdc (no    $channel_inputs, exit 1
+                     least input delay)
 ===================  ===========================================  ====================================  =========
 
 Scan shift

@@ -719,3 +719,53 @@ cell area. Each run has its record in this folder.
      - 0
      -
      - trunk_wire_4.rst
+   * - rebuild of release 1.1
+     - both
+     - make signoff of f79acd3 from an empty build to the top's ECO (sign-off and own checks stopped); the same figures as release 1.1, trunk wire 54.1 and 74.2 um in the channel, 22.8 and 23.7 um at the top
+     - +12.7 / +45.1
+     - 0
+     - +4.2 / +9.8
+     -
+     - 0
+     -
+     - trunk_wire_5.rst
+   * - channel trunk trial C7
+     - bwl_channel
+     - trunk nets alone on M5-M6 from a copy of the rebuild's global route: DRT-0255 in 68 route boxes of 35 trunk nets, no route (not taken)
+     -
+     -
+     -
+     -
+     -
+     -
+     - trunk_wire_5.rst
+   * - channel trunk trial C8
+     - bwl_channel
+     - ECO with fixed trunk wires on a copy of the rebuild's route: DRT-1231 in the first try, the second stopped for memory (no figure)
+     - +14.0 (before ECO)
+     - 0
+     - -5.3 (before ECO)
+     -
+     -
+     -
+     - trunk_wire_5.rst
+   * - own checks, budget bound
+     - both
+     - flat timing with the input-budget bound on the rebuild's routed levels, func at FF: least arrival 37.5 ps against 30 ps; FAIL on the two bad inputs
+     -
+     -
+     - +4.2 flat
+     -
+     -
+     -
+     - input_budget_1.rst
+   * - full build 2b21f14, channel
+     - bwl_channel
+     - make signoff of 2b21f14 (per-track guide move, fixed trunk wires through the ECO, 30 ps input budget), resumed once in the channel's ECO: trunk wire 57.5 um routed and 57.5 um after the ECO; top not finished when recorded
+     - +16.9
+     - 0
+     - +3.8
+     -
+     - 0
+     -
+     - trunk_wire_5.rst

@@ -39,9 +39,19 @@ at the partition's inputs (runs/trunk_wire_3.rst).
 
 Flat timing of both levels together passes in every mode and corner. At FF
 the earliest data at a partition input arrives 37.5 ps after the
-partition's mean register clock, 2.5 ps less than the 40 ps that the
-partition's constraints assume; flat hold across the boundary still meets
-by 8.3 ps (runs/release_1_1.rst).
+partition's mean register clock, 2.5 ps less than the 40 ps that release
+1.1's partition constraints assume; flat hold across the boundary still
+meets by 8.3 ps (runs/release_1_1.rst).
+
+Since release 1.1 the partition takes 30 ps as its least input delay, and
+`make flat-timing` fails when the top's earliest arrival at a partition
+input falls below it (37.5 ps against 30 ps on a rebuild of release 1.1,
+runs/input_budget_1.rst). The trunk wires are fixed after the detailed
+route, and the ECO keeps them near its new cells: in a full build of the
+channel its ECO added no trunk wire (57.5 um before and after it, against
+54.1 and 74.2 um in release 1.1, with another guide move that was then
+taken out again; runs/trunk_wire_5.rst). No release carries these steps
+yet, and the figures above are release 1.1's.
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
