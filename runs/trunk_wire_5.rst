@@ -226,6 +226,9 @@ stop, and setup and hold still pass in the channel. Attempt 3 stays in
 the flow. Attempt 2, whose guide move gave the 57.5 um before the ECO, was
 taken out again (above), so the flow now expects the rebuild's 54.1 um
 after the detailed route to hold through the ECO; no build of that flow
-has run yet. The top of this build was still being built when this record
-was written, so the three steps have no top, sign-off or flat figure here.
+has run yet. The channel's sign-off in the same make run (signoff 1.6d)
+read ``SIGNOFF PASS bwl_channel: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, with setup +16.9 ps at SS, hold +3.8
+ps at FF and 54.6 mW. The top of this build was still being built when
+this record was written, so the steps have no top or flat figure here.
 
