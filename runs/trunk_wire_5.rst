@@ -135,8 +135,8 @@ y 23.37 to 23.94 um, which has nine free M6 tracks, and the router laid
 four M4 pieces of 1.6 to 4.0 um at y 23.14 to 23.69 um beside them. A
 free track in the guide's row does not keep the router on M6 there, so
 the cause of these pieces is not the guides' tracks. The step does not
-lower the channel's figure and was taken out of the flow again; its effect
-at the top was not measured by the end of this record.
+lower the channel's figure and was taken out of the flow again; at the top
+it gave 26.9 um after the detailed route against 22.8 um (below).
 
 Attempt 4: the top's 14 nets
 ----------------------------
@@ -230,5 +230,9 @@ has run yet. The channel's sign-off in the same make run (signoff 1.6d)
 read ``SIGNOFF PASS bwl_channel: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults``, with setup +16.9 ps at SS, hold +3.8
 ps at FF and 54.6 mW. The top of this build was still being built when
-this record was written, so the steps have no top or flat figure here.
+this record was written; its detailed route ended with 0 violations and
+read 26.9 um of trunk wire below M6 in 645 trunk nets (1,704 pieces under
+1 um, 176.1 um), against 22.8 um in 470 nets in the rebuild, so the
+per-track guide move does not lower the top's figure either. The top's
+ECO, sign-off and flat timing of this build were not read.
 
