@@ -142,11 +142,21 @@ rules:
 	  ODB=build/flow/$$level/6_final.odb openroad -no_init -no_splash -exit scripts/rule_report.tcl || status=1; \
 	done; exit $$status
 
+# The four mode and corner runs go side by side (about 12 minutes each,
+# most of it in the input-budget bound), each with its own log and exit code;
+# a run that leaves no exit code fails.
+FLAT := build/signoff/flat
 flat-timing:
-	status=0; for mode in func shift; do for corner in slow fast; do \
-	  MODE=$$mode CORNER=$$corner TOP_NETLIST=build/flow/bwl_top/6_final.v CHANNEL_NETLIST=build/flow/bwl_channel/6_final.v \
+	rm -rf $(FLAT) && mkdir -p $(FLAT)
+	for mode in func shift; do for corner in slow fast; do \
+	  ( MODE=$$mode CORNER=$$corner TOP_NETLIST=build/flow/bwl_top/6_final.v CHANNEL_NETLIST=build/flow/bwl_channel/6_final.v \
 	    TOP_SPEF=build/flow/bwl_top/6_final.spef CHANNEL_SPEF=build/flow/bwl_channel/6_final.spef \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1; \
+	    echo $$? > $(FLAT)/$${mode}_$$corner.rc ) & \
+	done; done; wait; \
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  cat $(FLAT)/$${mode}_$$corner.log; \
+	  [ "$$(cat $(FLAT)/$${mode}_$$corner.rc 2>/dev/null)" = 0 ] || { echo "flat timing $$mode $$corner: failed"; status=1; }; \
 	done; done; exit $$status
 
 # Hand-off views of the current level from its final database, in one folder

@@ -147,6 +147,7 @@ in for each:
 | `signoff run signoff/<level>.toml --release` | the sign-off with the release bars, under which an open item fails |
 | `make DESIGN=<level> picture` | the routed level's picture in its reports folder; `runs/bwl_top_routed.png` is the top's, scaled to 800 pixels with ImageMagick's `convert -resize 800x` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make flat-timing` | flat timing of both routed levels in each mode and corner, the four runs side by side with their logs in `build/signoff/flat/`; fails on a negative slack or on an arrival at a partition input below the partition's least input delay |
 | `make four-state-netlist` | the four-state reset run on the routed netlists of both levels, after `make scan-sim` |
 | `make model` | filter figures, model self-test and the check that tests/cases is current |
 | `make strap-drop` | the drop from the top's M9 straps to the partitions' M6 straps, on the routed databases |
