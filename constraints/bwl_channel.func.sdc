@@ -34,13 +34,18 @@ set channel_outputs [get_ports {out_data* out_valid coef_ack coef_err coef_rdata
 # of the four partitions 45.3 ps after the partition's mean register clock
 # (the top's launch register clocked up to 6 ps off that mean, its
 # clock-to-output of at least 34.8 ps, and the inverter that drives the pin),
-# and release 1.1's gave 37.5 ps, below the 40 ps taken then. The partition
-# now takes 30 ps, 7.5 ps below release 1.1's least, and the flat-timing
-# check of every make signoff (scripts/flat_timing.tcl) fails when the
-# least arrival at any partition input falls below this figure in either
-# mode at either corner. With 0 ps the in_data paths carried about 237 ps of
-# hold cells at SS (runs/trunk_wire_1.rst).
-set_input_delay {*}$dsp -min 30 $channel_inputs
+# and release 1.1's gave 37.5 ps, below the 40 ps taken then. A build with
+# 30 ps (commit 2b21f14) gave 27.0 ps in func and 20.1 ps in shift at FF,
+# where our mean register clock is 7 ps later, from the top's own launch
+# (a capture register, its clock-to-output and an inverter) with no hold
+# cell of the top on the path; the top's launch moves against our
+# registers from one build of its tree to the next. The partition now takes
+# 10 ps, 10.1 ps below that least, and the flat-timing check of every make
+# signoff (scripts/flat_timing.tcl) fails when the least arrival at any
+# partition input falls below this figure in either mode at either corner
+# (runs/input_budget_2.rst). With 0 ps the in_data paths carried about
+# 237 ps of hold cells at SS (runs/trunk_wire_1.rst).
+set_input_delay {*}$dsp -min 10 $channel_inputs
 set_input_delay {*}$dsp -max 545 $channel_inputs
 set_output_delay {*}$dsp -min 0 $channel_outputs
 set_output_delay {*}$dsp -max 545 $channel_outputs

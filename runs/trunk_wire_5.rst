@@ -233,6 +233,10 @@ ps at FF and 54.6 mW. The top of this build was still being built when
 this record was written; its detailed route ended with 0 violations and
 read 26.9 um of trunk wire below M6 in 645 trunk nets (1,704 pieces under
 1 um, 176.1 um), against 22.8 um in 470 nets in the rebuild, so the
-per-track guide move does not lower the top's figure either. The top's
-ECO, sign-off and flat timing of this build were not read.
+per-track guide move does not lower the top's figure either. The rule
+report of the top's final database, read in the next session, gives the
+same figures after the ECO (26.9 um in 14 nets; 1,704 pieces under 1 um,
+176.1 um), so the ECO with fixed trunk wires added no trunk wire at the
+top either, where release 1.1's ECO added 0.9 um. The top's sign-off of
+this build was stopped before its end, and its flat timing did not run.
 

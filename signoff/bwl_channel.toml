@@ -8,7 +8,7 @@ gds = "build/flow/bwl_channel/6_final.gds"
 
 # Port budgets of the partition: the top takes 545 ps of the cycle outside
 # every registered port, and 30% of the period outside the scan ports. The
-# functional inputs' least delay, 30 ps, is a bound on the top's real launch
+# functional inputs' least delay, 10 ps, is a bound on the top's real launch
 # (constraints/bwl_channel.func.sdc gives its derivation).
 [[timing.port]]
 name = ["scan_*"]
@@ -17,7 +17,7 @@ output_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.030, 0.545]
+input_ns = [0.010, 0.545]
 output_ns = [0.0, 0.545]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
