@@ -439,16 +439,18 @@ covers it.
        1.1's own flat run at FF put u_channel1's in_data at 37.5 ps after
        the partition's mean register clock.
      - serious
-     - The partition takes 30 ps in all three of its constraint files and
-       its sign-off configuration, and the flat-timing check of every
-       ``make signoff`` reports the least arrival at the partition inputs
-       against that budget in both modes at both corners and fails when
-       it is below.
+     - The flat-timing check of every ``make signoff`` reports the least
+       arrival at the partition inputs against the partition's budget in
+       both modes at both corners and fails when it is below. The
+       partition took 30 ps first; a full build with it read 20.1 ps in
+       shift at FF, so it now takes 10 ps in all three of its constraint
+       files and its sign-off configuration.
      - runs/input_budget_1.rst: 37.5 ps against 30 ps (margin 7.5 ps) on a
        rebuild of release 1.1's flow at FF in func; the check fails on a
-       budget of 60 ps and on constraints without a budget; no hold cell
-       added in the channel up to its detailed route
-       (runs/checks_fail_once.rst)
+       budget of 60 ps and on constraints without a budget
+       (runs/checks_fail_once.rst); runs/input_budget_2.rst: 27.0 and 20.1
+       ps against 30 ps on the build of commit 2b21f14, failing; the
+       release 1.2 run for 10 ps (runs/release_1_2.rst)
    * - G2
      - Top setup fell from +61.8 to +45.1 ps at SS in release 1.1, and its
        worst path was not recorded.

@@ -1347,25 +1347,28 @@ register, several times what a register placed at the pin needs.
 ============================================================  ============  ============
 ports                                                         input         output
 ============================================================  ============  ============
-rst_n, in_data, cfg_enable, cfg_rate, cfg_shape, restart      30 to 545 ps
-coef_req, coef_write, coef_addr, coef_wdata                   30 to 545 ps
+rst_n, in_data, cfg_enable, cfg_rate, cfg_shape, restart      10 to 545 ps
+coef_req, coef_write, coef_addr, coef_wdata                   10 to 545 ps
 out_data, out_valid, coef_ack, coef_err, coef_rdata                         0 to 545 ps
 scan_in, scan_out                                             0 to 30%      0 to 30%
 ============================================================  ============  ============
 
-The least input delay, 30 ps, is a bound on the top's real launch. Flat
+The least input delay, 10 ps, is a bound on the top's real launch. Flat
 timing of release 1.0's routed levels at FF put the earliest data at any
 input pin of the four partitions 45.3 ps after the partition's mean
 register clock (the top's register clocked within 6 ps of that mean, at
 least 34.8 ps of clock-to-output, and the inverter that drives the pin),
 and release 1.1's put it at 37.5 ps, below the 40 ps that the partition
-took then. The partition now takes 30 ps, 7.5 ps below release 1.1's
-least, and the flat-timing check of every ``make signoff`` fails when the
-least arrival at any partition input falls below it, in either mode at
-either corner. With 0 ps its in_data inputs carried about 237 ps of hold
-cells at SS and left the partition 1 ps of setup margin
-(runs/trunk_wire_3.rst). The top's hold repair meets the partition
-model's hold check at each pin as well.
+took then. A build with 30 ps (commit 2b21f14) put it at 27.0 ps in func
+and 20.1 ps in shift at FF, from the top's own launch with no hold cell of
+the top on the path (runs/input_budget_2.rst): the launch moves against
+the partition's registers from one build of the two trees to the next.
+The partition now takes 10 ps, 10.1 ps below that least, and the
+flat-timing check of every ``make signoff`` fails when the least arrival
+at any partition input falls below it, in either mode at either corner.
+With 0 ps its in_data inputs carried about 237 ps of hold cells at SS and
+left the partition 1 ps of setup margin (runs/trunk_wire_3.rst). The top's
+hold repair meets the partition model's hold check at each pin as well.
 
 The functional budgets are the same in the shift mode. The scan ports get
 30% of the period, the top's 20% at its own pins plus its wire to the

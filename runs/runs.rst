@@ -769,3 +769,23 @@ cell area. Each run has its record in this folder.
      - 0
      -
      - trunk_wire_5.rst
+   * - full build 2b21f14, top
+     - bwl_top
+     - rule report of the same build's final top: trunk wire 26.9 um in 14 nets after the ECO, as after the detailed route; the top's sign-off was stopped before its end
+     -
+     -
+     -
+     -
+     -
+     -
+     - trunk_wire_5.rst
+   * - own checks, four flat runs
+     - both
+     - make flat-timing with the four runs side by side on the 2b21f14 build (6 min 43 s): least arrival 27.0 ps (func) and 20.1 ps (shift) at FF against 30 ps, FAIL; 56.0 and 52.8 ps at SS
+     - +8.5 flat
+     - 0.0 flat
+     - +3.8 flat
+     -
+     -
+     -
+     - input_budget_2.rst
