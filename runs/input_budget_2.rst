@@ -70,3 +70,19 @@ least of the 2b21f14 build (20.1 ps, shift at FF) and 27.5 ps below release
 at every functional input. Its cost in hold cells and in setup on the
 in_data paths is read from the release build that first carries it
 (runs/release_1_2.rst).
+
+Cost, from the release 1.2 run
+------------------------------
+
+The release 1.2 run (runs/release_1_2.rst) carries the 10 ps budget. Its
+channel's tree stage inserted 1,979 hold buffers, its global-route repair
+84 and its ECO 71, against 2,102, 86 and 50 in the build of 2b21f14 at 30
+ps, so the count did not rise; the cells on the input paths were read only
+for the two paths below. Its worst setup paths at SS now run from the partition's inputs:
+coef_wdata[2] and in_data[63] each pass two HB4xp67 hold cells of 114 to
+123 ps at SS between the pin and their first register, and meet by 5.9 ps
+in the flow's final report (channel sign-off 12: +5.8 ps), where release
+1.1's channel met by 12.7 ps. Hold at FF is +3.9 ps (release 1.1: +4.2
+ps).
+
+The bound itself, in the release run's flat timing, is recorded in runs/release_1_2.rst.

@@ -771,10 +771,10 @@ cell area. Each run has its record in this folder.
      - trunk_wire_5.rst
    * - full build 2b21f14, top
      - bwl_top
-     - rule report of the same build's final top: trunk wire 26.9 um in 14 nets after the ECO, as after the detailed route; the top's sign-off was stopped before its end
-     -
-     -
-     -
+     - rule report of the same build's final top: trunk wire 26.9 um in 14 nets, as after the detailed route, since the top had no ECO (no hold miss at its finishing step); the top's sign-off was stopped before its end
+     - +8.5
+     - 0
+     - +3.8
      -
      -
      -
@@ -789,3 +789,13 @@ cell area. Each run has its record in this folder.
      -
      -
      - input_budget_2.rst
+   * - channel sign-off 12
+     - bwl_channel
+     - release 1.2 make signoff, sign-off PASS; PASS under the release bars; record run PASS; trunk wire 40.4 um before and after the ECO
+     - +5.8
+     - 0
+     - +3.9
+     -
+     - 0
+     - 5,607
+     - release_1_2.rst

@@ -235,8 +235,9 @@ read 26.9 um of trunk wire below M6 in 645 trunk nets (1,704 pieces under
 1 um, 176.1 um), against 22.8 um in 470 nets in the rebuild, so the
 per-track guide move does not lower the top's figure either. The rule
 report of the top's final database, read in the next session, gives the
-same figures after the ECO (26.9 um in 14 nets; 1,704 pieces under 1 um,
-176.1 um), so the ECO with fixed trunk wires added no trunk wire at the
-top either, where release 1.1's ECO added 0.9 um. The top's sign-off of
-this build was stopped before its end, and its flat timing did not run.
+same figures (26.9 um in 14 nets; 1,704 pieces under 1 um, 176.1 um): the
+top of this build had no ECO, since its finishing step found no hold miss
+(setup +8.5 ps at SS, hold +3.8 ps at FF), so this build does not test the
+ECO with fixed trunk wires at the top. The top's sign-off of this build
+was stopped before its end. Its flat timing is in runs/input_budget_2.rst.
 

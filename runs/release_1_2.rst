@@ -1,0 +1,152 @@
+Release 1.2: one make signoff of the release commit, hand-off and release bars
+==============================================================================
+
+Release 1.2 is commit 7339e5e. In a fresh clone of that commit, with
+build/ a link to a new empty folder under /var/cache, these ran on one
+build folder, the make run without a stop:
+
+1. ``make signoff`` (03:01; still running when this record was first committed);
+2. for the channel, while the make run built the top: ``signoff run
+   signoff/bwl_channel.toml --release`` (05:27 to 05:50), ``--record``
+   (05:57 to 06:21) and ``make DESIGN=bwl_channel handoff`` (05:57 to
+   06:05), each reading only the channel's final files, which the make run
+   had finished at 05:01 and did not write again;
+3. for the top, once its GDS was written at 07:06 and while the make run
+   signed it off and ran the own checks: ``make DESIGN=bwl_top handoff``
+   (07:08 to 07:22; its manifest reads "with local changes", which is
+   runs/signoff.csv as the channel's record run had rewritten it, and no
+   input of the views), ``signoff run signoff/bwl_top.toml --release`` (from
+   07:07; still running when this record was first committed) from a second clone of the same commit whose build/
+   links to the same build folder, so that the record run's rewrite of
+   runs/signoff.csv could not reach the release run's comparison, and
+   ``--record`` (from 07:07 in the first clone). The record run was
+   stopped at 07:33 by a watchdog when the free memory fell to 817 MB
+   with three sign-off runs of the top going, and ran again alone
+   after the make run (not yet when this record was first committed).
+
+Each ``signoff run`` had its own --out, with 6 cores for the channel's
+and 4 for the top's. The hand-off and sign-off runs went beside the make
+run to land the release within the session, each reading only the final
+files of a level that the make run had finished; the order differs from
+release 1.1's, where every run followed the make run. Commit 7339e5e differs from release 1.1 (27bfbc3) in flow
+scripts, constraints, the sign-off configuration's least input delay and
+records: the ECO keeps fixed trunk wires (runs/trunk_wire_5.rst), the
+partition's least input delay is 10 ps and flat timing fails when the
+top's earliest arrival at a partition input falls below it
+(runs/input_budget_1.rst, runs/input_budget_2.rst), and the four flat runs
+go side by side. The RTL is release 1.0's.
+
+Stages
+------
+
+=============  ======  ======  ======  =======  =====  ==========
+level          synth   placed  tree    routed   ECO    GDS and
+                                                       views
+=============  ======  ======  ======  =======  =====  ==========
+bwl_channel    03:03   03:10   03:15   04:12    04:56  05:01
+bwl_top        05:02   05:14   05:17   06:10    07:03  07:06
+=============  ======  ======  ======  =======  =====  ==========
+
+The channel's detailed route took 53 minutes (6 h 8 min of CPU time at 8
+threads); in release 1.1 the channel went from its tree to its routed
+database in 22 minutes, and the build of 2b21f14 took 45 from global to
+detailed route. The top's detailed route and ECO ran beside the channel's
+sign-off runs and took 49 and 53 minutes.
+
+The channel's tree stage inserted 1,979 hold buffers and its global-route
+repair 84 (2,102 and 86 in the build of 2b21f14 at 30 ps, runs/
+input_budget_1.rst), abutted 7 chains of 15 buffers and left one trunk
+input pin without a straight stack after its second pass. Its route stage
+lifted 38 trunk guide segments (168.7 um) in 11 nets and moved one to a
+free track. Its ECO added 71 hold buffers, kept the wires of 88 trunk nets
+near them, and routed at the first try with 0 violations.
+
+The top's tree stage moved 265 clock buffers off the reserved stripes,
+abutted 185 chains of 667 buffers (the leaf padding; release 1.1: 173
+chains of 560), cleared 147 pins, left no trunk input pin without a
+straight stack, and inserted 2,107 hold buffers; its global-route repair
+added 92. Its tree has 559 trunk nets, against 470 in release 1.1. Its
+route stage lifted 65 guide segments (344.3 um) in 23 nets and moved 14 to
+free tracks. Its ECO added 60 hold buffers, kept the wires of 152 trunk
+nets near its 70 new cells, and routed at the first try with 0 violations
+(5,997 after its first pass). Both detailed routes and both ECO routes
+ended with 0 violations. Flow figures at the end: channel setup +5.9 ps
+at SS and hold +3.9 ps at FF, top +31.8 and +7.4 ps.
+
+Verdicts of the make run
+------------------------
+
+The run had not reached this point when this record was first committed; this section is written when it ends.
+
+Channel: sign-off and release bars
+----------------------------------
+
+The make run's channel sign-off (channel sign-off 12) read ``SIGNOFF PASS
+bwl_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, with setup +5.8 ps at SS (func), hold +3.9 ps at FF, 38,199
+placed cells, 5,607.2 um2 of cells, 54.66 mW, skew 62.7 ps, port skew
+31.2 ps, clock-pin slew 27.4 ps at TT and 0.35% of IR drop. The release
+run gave the same verdict (``SIGNOFF PASS bwl_channel: 29 passed``, record
+18 of 18 against release 1.1's runs/signoff.csv).
+
+The channel's worst setup paths at SS now run from its inputs:
+coef_wdata[2] and in_data[63] each pass two HB4xp67 hold cells (119.6 and
+120.9 ps, 123.0 and 114.4 ps at SS) on the way from the pin to their first
+register, and meet by 5.9 ps in the flow's final report. That is the cost
+of the 10 ps budget: release 1.1's channel met by 12.7 ps at SS. Hold at
+FF is +3.9 ps against +4.2 ps.
+
+Flat timing and the partition's input budget
+--------------------------------------------
+
+The run had not reached this point when this record was first committed; this section is written when it ends.
+
+Top: sign-off and release bars
+------------------------------
+
+The run had not reached this point when this record was first committed; this section is written when it ends.
+
+Trunk wire
+----------
+
+From scripts/rule_report.tcl on each level's 5_2_route.odb (before the ECO)
+and 6_final.odb (after it), run by hand on this build:
+
+==================================  ===============  ===============
+figure                              release 1.1      release 1.2
+==================================  ===============  ===============
+channel, before the ECO             54.1 um, 25      40.4 um, 23
+                                    nets             nets
+channel, after the ECO              74.2 um, 40      40.4 um, 23
+                                    nets             nets
+  (pin access, between cells)       (26.2, 48.0)     (16.6, 23.9)
+channel, pieces under 1 um          1,966, 275.7 um  1,954, 264.3 um
+top, before the ECO                 22.8 um, 13      37.9 um, 13
+                                    nets             nets
+top, after the ECO                  23.7 um, 14      37.9 um, 13
+                                    nets             nets
+  (pin access, between cells)       (11.5, 12.2)     (11.3, 26.6)
+top, pieces under 1 um              1,581, 163.1 um  1,659, 171.8 um
+==================================  ===============  ===============
+
+In the channel the ECO added no trunk wire. The longest piece left is 3.2
+um of M4 on the root of the octave decimator's window 0, where the window
+gates' trunks cross in one M6 row (runs/trunk_wire_6.rst). The lower
+figure before the ECO comes with a different detailed route (the partition's
+hold cells changed with the budget); which of its wires changed was not
+read.
+
+At the top the ECO added no trunk wire either, but the detailed route left
+37.9 um against 22.8 um in release 1.1. 16.0 um of it lie on one net,
+clknet_3_7_1_clk_dsp_regs, which drives eleven clock buffers at x 311 to
+419 um, y 158 to 197 um: M4 runs of 4.0, 4.0 and 6.3 um at y 195.7 to 195.8
+um between x 366 and 384 um, joined by M5 pieces. They lie right under
+the top's M6 supply pair there (VSS at y 195.309 to 195.597 um, VDD at
+195.693 to 195.981 um), where M6 has no track; why the route took that
+row, and why the guide move did not move its guide, was not read. The rest are short pieces of 3.5 um and less in 12
+nets.
+
+Hand-off
+--------
+
+The run had not reached this point when this record was first committed; this section is written when it ends.
