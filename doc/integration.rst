@@ -13,8 +13,10 @@ Views
 top in ``build/handoff/bwl_top/``, with a MANIFEST.txt that names the commit
 and the database they come from and gives the SHA-256 of each view.
 ``make DESIGN=bwl_channel handoff`` does the same for the partition. The
-views are not committed; the manifests of release 1.0 are, as
-runs/handoff_bwl_top_1_0.txt and runs/handoff_bwl_channel_1_0.txt.
+views are not committed; the manifests are, for release 1.0 as
+runs/handoff_bwl_top_1_0.txt and runs/handoff_bwl_channel_1_0.txt, and for
+release 1.2 (commit 7339e5e) as runs/handoff_bwl_top_1_2.txt and
+runs/handoff_bwl_channel_1_2.txt.
 
 Release 1.0 (commit 4cd657f, runs/release_1_0.rst) wrote all 13 views of
 each level and the manifest, and then ``make handoff`` ended with an error
@@ -92,18 +94,23 @@ insertion delay, so the chip's clock tree must balance against it:
 =========  ==================  ==================  ==================
 clock      SS (min to max)     TT (min to max)     FF (min to max)
 =========  ==================  ==================  ==================
-clk_dsp    125 to 416 ps       95 to 326 ps        79 to 275 ps
-clk_reg    109 to 128 ps       82 to 97 ps         67 to 80 ps
+clk_dsp    146.8 to 154.6 ps   111.9 to 119.2 ps   91.8 to 98.7 ps
+clk_reg    108.9 to 128.4 ps   82.6 to 97.5 ps     67.5 to 80.0 ps
 =========  ==================  ==================  ==================
 
 These figures are the rising-edge clock-tree paths
 (min_clock_tree_path and max_clock_tree_path) of the functional models
-that ``make DESIGN=bwl_top handoff`` wrote in release 1.1; the shift models
-carry the same tree. Falling edges are up to 43 ps later at SS. Sign-off
-reads a mean clk_dsp arrival of 394 ps at SS at the top's 842 port
-registers (top sign-off 8, release 1.1). Both resets are asynchronous
-active-low pins that are synchronized inside, and each domain can be reset
-alone.
+that ``make DESIGN=bwl_top handoff`` wrote in release 1.2
+(runs/release_1_2.rst); falling edges are up to 20 ps later at SS.
+Release 1.1's models gave clk_dsp 125 to 416 ps at SS, 95 to 326 ps at TT
+and 79 to 275 ps at FF, and clk_reg about the same as now. Sign-off reads a
+mean clk_dsp arrival of 400 ps at SS at the top's port registers (top
+sign-off 9, release 1.2; 394 ps in release 1.1), so release 1.2's clk_dsp
+maximum of 154.6 ps does not describe the tree to those registers. Why
+the model writer now gives these paths was not read; until it is, balance
+a chip's clk_dsp against sign-off's arrival, not against the model's
+clock-tree paths. Both resets are asynchronous active-low pins that are
+synchronized inside, and each domain can be reset alone.
 
 Port timing
 -----------

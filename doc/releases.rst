@@ -5,6 +5,78 @@ Each release names the commit that one ``make signoff`` built from an
 empty build folder in a fresh clone, and gives that run's figures. A later
 release adds its section above the earlier ones and says what changed.
 
+Release 1.2
+-----------
+
+Commit 7339e5e, built by the run of runs/release_1_2.rst: ``make
+signoff``, ``make DESIGN=bwl_channel handoff``, ``make DESIGN=bwl_top
+handoff`` and ``signoff run ... --record`` and ``--release`` of both
+levels, on one build folder; the hand-off and sign-off runs of each level
+went beside the make run once that level's final files were written. The RTL is that of
+release 1.0; flow scripts, constraints and the partition's sign-off
+configuration changed.
+
+What changed: the trunk wires are marked FIXED after the detailed route,
+and the ECO keeps the wires of trunk nets near its new cells, so that it
+no longer routes them again. The partition takes 10 ps as the least input
+delay of its functional inputs, where it took 40 ps, and the flat-timing
+check of every ``make signoff`` fails when the top's earliest arrival at a
+partition input falls below it, in either mode at either corner; a build
+with 30 ps read 20.1 ps in shift at FF (runs/input_budget_2.rst). The four
+flat runs go side by side.
+
+Trunk wire below the trunk layers, from the rule report:
+
+==============================  ==============  ==============
+level                           release 1.1     release 1.2
+==============================  ==============  ==============
+channel, before the ECO         54.1 um         40.4 um
+channel, after the ECO          74.2 um         40.4 um
+top, before the ECO             22.8 um         37.9 um
+top, after the ECO              23.7 um         37.9 um
+==============================  ==============  ==============
+
+Signed off: the channel partition ``bwl_channel`` (SIGNOFF PASS, and PASS
+under the release bars).
+
+Not signed off:
+
+* The top ``bwl_top`` is SIGNOFF OPEN on the same two ``tool:`` rows as in
+  releases 1.0 and 1.1 (``SIGNOFF OPEN bwl_top (not signed off): 28
+  passed; open: ir, drc``): IR drop, 3.14% on VDD and 2.97% on VSS at
+  u_channel3, with ``make strap-drop`` at 0.096%, and 1,857 M4.W.3
+  markers on the partition's SRAM pins, with ``make nested-pins`` finding
+  5,402 of 5,402 such edges on SRAM pins.
+* The rule report still fails on trunk wire at both levels (table above),
+  so ``make handoff`` ends with an error at both levels after writing every
+  view and the manifest. The ECO no longer adds trunk wire at either
+  level. At the top the detailed route left 37.9 um, 16.0 um of it on one
+  net under the top's M6 supply pair.
+* The top's functional models give clk_dsp a clock-tree path of 146.8 to
+  154.6 ps at SS, against the 400 ps of mean arrival that sign-off reads at
+  the port registers (release 1.1's models: 125 to 416 ps); the cause is
+  not read (doc/integration.rst).
+
+Figures of the run: the channel meets setup by 5.8 ps at SS and hold by
+3.9 ps at FF (release 1.1: 12.7 and 4.2 ps); its worst setup paths are now
+its input paths, which carry two hold cells each for the lower budget.
+The top meets setup by 31.8 ps and hold by 7.4 ps (release 1.1: 45.1 and
+9.8 ps), and flat timing of both levels together by 24.2 ps (setup, SS)
+and 3.9 ps (hold, FF) in function and 5.4 ps (hold, FF) in scan shift. At
+FF the earliest data at a partition input is 19.2 ps (func) and 11.4 ps
+(shift) after the partition's mean register clock, 1.4 ps above the 10 ps
+budget; the least arrival has fallen with each lower budget, so the margin
+is not stable (runs/input_budget_2.rst).
+
+Hand-off: runs/handoff_bwl_channel_1_2.txt and runs/handoff_bwl_top_1_2.txt
+are the manifests of the run, with the SHA-256 of each view.
+doc/integration.rst gives this run's clock-tree paths.
+
+Open after 1.2: the two tool rows, trunk wire at both levels, the top's
+clk_dsp clock-tree paths in its models, the top's launch into the
+partition's inputs held only by the flat check, and mutants 96, 100 and
+103 of the top (runs/mutants_round3.rst).
+
 Release 1.1
 -----------
 

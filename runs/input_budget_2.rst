@@ -85,4 +85,12 @@ in the flow's final report (channel sign-off 12: +5.8 ps), where release
 1.1's channel met by 12.7 ps. Hold at FF is +3.9 ps (release 1.1: +4.2
 ps).
 
-The bound itself, in the release run's flat timing, is recorded in runs/release_1_2.rst.
+The release run's flat timing passes the bound in all four runs, but at
+FF with 9.2 ps of margin in func (19.2 ps) and 1.4 ps in shift (11.4 ps),
+both on u_channel0's in_data (runs/release_1_2.rst). The top's earliest
+arrival fell again with the lower budget: 37.5 ps at 40 ps (func), 20.1 ps
+at 30 ps and 11.4 ps at 10 ps (shift). It follows what the partition's
+timing views allow, so the budget is a bound only through this check, and
+its margin is not stable from build to build. Holding the top's launch to
+the budget, for example by a partition view whose hold check at its
+inputs is the budget itself, was not tried.

@@ -5,7 +5,7 @@ Release 1.2 is commit 7339e5e. In a fresh clone of that commit, with
 build/ a link to a new empty folder under /var/cache, these ran on one
 build folder, the make run without a stop:
 
-1. ``make signoff`` (03:01; still running when this record was first committed);
+1. ``make signoff`` (03:01 to 08:34);
 2. for the channel, while the make run built the top: ``signoff run
    signoff/bwl_channel.toml --release`` (05:27 to 05:50), ``--record``
    (05:57 to 06:21) and ``make DESIGN=bwl_channel handoff`` (05:57 to
@@ -16,13 +16,13 @@ build folder, the make run without a stop:
    (07:08 to 07:22; its manifest reads "with local changes", which is
    runs/signoff.csv as the channel's record run had rewritten it, and no
    input of the views), ``signoff run signoff/bwl_top.toml --release`` (from
-   07:07; still running when this record was first committed) from a second clone of the same commit whose build/
+   07:07; still running when this record was first written) from a second clone of the same commit whose build/
    links to the same build folder, so that the record run's rewrite of
    runs/signoff.csv could not reach the release run's comparison, and
    ``--record`` (from 07:07 in the first clone). The record run was
    stopped at 07:33 by a watchdog when the free memory fell to 817 MB
    with three sign-off runs of the top going, and ran again alone
-   after the make run (not yet when this record was first committed).
+   from 08:05, after the make run's top sign-off (still running when this record was first written).
 
 Each ``signoff run`` had its own --out, with 6 cores for the channel's
 and 4 for the top's. The hand-off and sign-off runs went beside the make
@@ -76,7 +76,32 @@ at SS and hold +3.9 ps at FF, top +31.8 and +7.4 ps.
 Verdicts of the make run
 ------------------------
 
-The run had not reached this point when this record was first committed; this section is written when it ends.
+The make run ended with ``make signoff: failed: make rules``, as in
+releases 1.0 and 1.1. Its sign-off lines::
+
+  SIGNOFF PASS bwl_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  OPEN  ir           0 of 2 items passed, 2422 s
+  OPEN  drc          3 of 4 items passed, 3108 s
+  SIGNOFF OPEN bwl_top (not signed off): 28 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+The two open items are the rows of signoff/pending that start with
+``tool:``, tried again with signoff 1.6d. The drop analysis reads 3.1371%
+on VDD and 2.9696% on VSS at u_channel3 (197.586, 175.881 and 175.497),
+and DRC reads 1,857 M4.W.3 markers on the partition's SRAM pins (1,828 in
+release 1.1, 1,857 in release 1.0).
+
+Of the own checks, scan shift (4 channel chains and 20 top chains of 4,108
+scan flops, 0 errors), four-state on the RTL and the routed netlists,
+strap drop (0.096% at u_channel0 VDD), nested pins (5,402 of 5,402 lone
+M4.W.3 edges on SRAM pins) and flat timing pass. The rule report fails on
+trunk wire at both levels::
+
+  clock trunk wire below M5/M6 (um), 181 nets                40.4      0  FAIL
+  clock trunk wire below M6/M7 (um), 559 nets                37.9      0  FAIL
+
+The make run took 5 h 33 min, against 2 h 6 min in release 1.1, with the
+hand-off and sign-off runs beside it.
 
 Channel: sign-off and release bars
 ----------------------------------
@@ -99,12 +124,45 @@ FF is +3.9 ps against +4.2 ps.
 Flat timing and the partition's input budget
 --------------------------------------------
 
-The run had not reached this point when this record was first committed; this section is written when it ends.
+``make flat-timing`` ran its four runs side by side and passed in both
+modes at both corners::
+
+  mode   corner parasitics clocks        setup (ps)     TNS (ps)    hold (ps)
+  func   slow   SPEF       propagated          24.2          0.0         12.8
+  func   fast   SPEF       propagated         331.8          0.0          3.9
+  shift  slow   SPEF       propagated          31.8          0.0         19.5
+  shift  fast   SPEF       propagated         405.1          0.0          5.4
+
+  boundary slow: earliest data at a partition input 43.7 ps after the partition's mean register clock, budget 10.0 ps (constraints/bwl_channel.func.sdc), margin 33.7 ps
+  boundary fast: earliest data at a partition input 19.2 ps after the partition's mean register clock, budget 10.0 ps (constraints/bwl_channel.func.sdc), margin 9.2 ps
+  boundary slow: earliest data at a partition input 39.0 ps after the partition's mean register clock, budget 10.0 ps (constraints/bwl_channel.shift.sdc), margin 29.0 ps
+  boundary fast: earliest data at a partition input 11.4 ps after the partition's mean register clock, budget 10.0 ps (constraints/bwl_channel.shift.sdc), margin 1.4 ps
+
+The least is u_channel0's in_data in both modes at FF (19.2 ps in func,
+11.4 ps in shift, where the partition's mean register clock is 7.8 ps
+later), then its coef_wdata (16.3 ps in shift) and coef_addr (17.4 ps).
+The bound holds, but its margin is 1.4 ps, not the 10.1 ps that the build
+of 2b21f14 left against 10 ps: the top's earliest arrival fell again, from
+20.1 to 11.4 ps in shift at FF. The least arrival has fallen with each
+lower budget (37.5, 20.1 and now 11.4 ps), so it follows what the
+partition's timing views allow, and this top's launch into the
+partition's input pins is not held to the budget by anything but this
+check. Which part of the fall lies in the top's tree and which in the
+partition's model was not read.
 
 Top: sign-off and release bars
 ------------------------------
 
-The run had not reached this point when this record was first committed; this section is written when it ends.
+The make run's top sign-off (top sign-off 9) read ``SIGNOFF OPEN bwl_top
+(not signed off): 28 passed; open: ir, drc``, with setup +31.8 ps at SS
+(release 1.1: +45.1 ps), hold +7.4 ps at FF (+9.8 ps), 23,681 placed
+cells, 3,617.7 um2 of cells, 299.5 mW, skew 40.1 ps, port skew 20.2 ps,
+clock-pin slew 28.1 ps at TT and a mean clk_dsp arrival of 400 ps at SS at
+its port registers (394 ps in release 1.1); coverage 98.5% of lines and
+97.3% of branches, mutants 96.7% and 85% of the control mutants, as
+before. The worst top setup path of this run was not read.
+
+The top's release and record runs were still going when this record was first written.
 
 Trunk wire
 ----------
@@ -149,4 +207,15 @@ nets.
 Hand-off
 --------
 
-The run had not reached this point when this record was first committed; this section is written when it ends.
+``make DESIGN=bwl_channel handoff`` and ``make DESIGN=bwl_top handoff``
+each wrote all 13 views of the level and its manifest, and then ended with
+``handoff: the rule report fails`` (exit 2), as in releases 1.0 and 1.1.
+The manifests are committed as runs/handoff_bwl_channel_1_2.txt and
+runs/handoff_bwl_top_1_2.txt (scripts/handoff_list.py). The top's
+functional models give clk_dsp a clock-tree path of only 146.8 to 154.6 ps
+at SS, 111.9 to 119.2 ps at TT and 91.8 to 98.7 ps at FF (rising edge),
+where release 1.1's gave 125 to 416 ps at SS and sign-off reads a mean
+arrival of 400 ps at the port registers; clk_reg reads 108.9 to 128.4,
+82.6 to 97.5 and 67.5 to 80.0 ps. Why the model writer gives these clk_dsp
+paths was not read; doc/integration.rst says so. The routed pictures in
+runs/ are of this run's databases.

@@ -799,3 +799,23 @@ cell area. Each run has its record in this folder.
      - 0
      - 5,607
      - release_1_2.rst
+   * - top sign-off 9
+     - bwl_top
+     - release 1.2 make signoff, sign-off OPEN (ir, drc tool rows); trunk wire 37.9 um before and after the ECO
+     - +31.8
+     - 0
+     - +7.4
+     -
+     - 1,857
+     - 3,618
+     - release_1_2.rst
+   * - own checks, round 9
+     - both
+     - flat timing with the input-budget bound (least arrival 19.2 and 11.4 ps at FF against 10 ps), rules, strap drop, nested pins, scan shift, four-state, in the release 1.2 run; rules fail on trunk wire (40.4 and 37.9 um)
+     - +24.2 flat
+     - 0 flat
+     - +3.9 flat
+     -
+     -
+     -
+     - release_1_2.rst

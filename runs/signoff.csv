@@ -3,18 +3,18 @@ bwl_channel,bench_bypass_latency_cycles,5
 bwl_channel,bench_samples_per_cycle,8
 bwl_channel,bench_workload_end_ns,39747.3
 bwl_channel,bench_workload_start_ns,34146.1
-bwl_channel,cell_area_um2,5594.59
+bwl_channel,cell_area_um2,5607.25
 bwl_channel,core_area_um2,11919.2
 bwl_channel,die_area_um2,12358.8
 bwl_channel,excepted_endpoints,0
 bwl_channel,exceptions,2
-bwl_channel,hold_slack_ns,0.004189
+bwl_channel,hold_slack_ns,0.003882
 bwl_channel,period_ns,0.909
-bwl_channel,power_mw,54.6365
-bwl_channel,setup_slack_ns,0.012678
+bwl_channel,power_mw,54.6593
+bwl_channel,setup_slack_ns,0.005844
 bwl_channel,synth_cells,34942
 bwl_channel,timed_endpoints,22424
-bwl_channel,wire_length_um,165417
+bwl_channel,wire_length_um,166431
 bwl_top,bench_bypass_latency_cycles,5
 bwl_top,bench_samples_per_cycle,8
 bwl_top,bench_workload_end_ns,39747.3

@@ -11,47 +11,50 @@ the top `bwl_top`.
 
 ![bwl_top](runs/bwl_top_routed.png)
 
-**Release 1.1 is commit 27bfbc3.** One `make signoff` of that commit
+**Release 1.2 is commit 7339e5e.** One `make signoff` of that commit
 rebuilt both levels from an empty build folder in a fresh clone, and the
-hand-off of both levels and `signoff run --release` of both followed on the
-same build without a stop (runs/release_1_1.rst; release notes in
-doc/releases.rst). Against release 1.0 (commit 4cd657f) it carries
-straight via stacks at every trunk-fed pin and abutted padding chains at
-both levels, the guide move in the channel and a least input delay of 40 ps
-at the partition's inputs (runs/trunk_wire_3.rst).
+hand-off of both levels and `signoff run --record` and `--release` of both
+ran on the same build, beside the make run once each level's final files
+were written (runs/release_1_2.rst;
+release notes in doc/releases.rst). Against release 1.1 (commit 27bfbc3)
+the ECO keeps fixed trunk wires, the partition takes 10 ps as its least
+input delay, and flat timing fails when the top's earliest arrival at a
+partition input falls below it.
 
 - Signed off: the channel partition `bwl_channel`, SIGNOFF PASS, and PASS
   under the release bars.
 - Not signed off: the top `bwl_top`. It passes 28 checks, fails none, and
   is OPEN on two rows of `signoff/pending` that start with `tool:` (IR
-  drop and DRC, see below), so it fails the release bars.
+  drop and DRC, see below), tried again with signoff 1.6d.
+- Open in the hand-off: the top's functional models give clk_dsp a
+  clock-tree path of 146.8 to 154.6 ps at SS, where sign-off reads a mean
+  arrival of 400 ps at the port registers and release 1.1's models gave
+  125 to 416 ps; the cause is not read (doc/integration.rst).
 - Not met: the rule report's clock-trunk wire below the trunk layers.
-  The channel reads 54.1 um after its detailed route and 74.2 um after its
-  ECO (release 1.0: 94.4 and 100.2 um); the top reads 22.8 and 23.7 um
-  (release 1.0: 94.7 and 92.4 um), against zero. What is left in the
-  channel is mostly trunk nets of the octave decimator that share one M6
-  row and take M4 beside it, and trunk nets that the ECO routes again;
-  routing the trunks first with fixed wires did not lower it
-  (runs/trunk_wire_4.rst). `make handoff` therefore ends with an error at
-  both levels after writing every view.
+  The channel reads 40.4 um after its detailed route and 40.4 um after its
+  ECO (release 1.1: 54.1 and 74.2 um); the top reads 37.9 and 37.9 um
+  (release 1.1: 22.8 and 23.7 um), against zero. The ECO no longer adds
+  trunk wire at either level. The channel's longest piece lies on the
+  octave decimator's window-gate trunks, which leave one spot in one M6
+  row and cross each other there on M4 (runs/trunk_wire_6.rst). At the
+  top, 16.0 um of it lie on one net, clknet_3_7_1_clk_dsp_regs, mostly
+  as M4 runs at y 195.7 to 195.8 um between x 366 and 384 um, right under
+  the top's M6 supply pair (y 195.309 to 195.981 um), where M6 has no
+  track.
+  `make handoff` therefore ends with an error at both levels after writing
+  every view.
 - Open besides: top mutants 96, 100 and 103 survive and are not proved
   equivalent (runs/mutants_round3.rst).
 
-Flat timing of both levels together passes in every mode and corner. At FF
-the earliest data at a partition input arrives 37.5 ps after the
-partition's mean register clock, 2.5 ps less than the 40 ps that release
-1.1's partition constraints assume; flat hold across the boundary still
-meets by 8.3 ps (runs/release_1_1.rst).
-
-Since release 1.1 the partition takes 30 ps as its least input delay, and
-`make flat-timing` fails when the top's earliest arrival at a partition
-input falls below it (37.5 ps against 30 ps on a rebuild of release 1.1,
-runs/input_budget_1.rst). The trunk wires are fixed after the detailed
-route, and the ECO keeps them near its new cells: in a full build of the
-channel its ECO added no trunk wire (57.5 um before and after it, against
-54.1 and 74.2 um in release 1.1, with another guide move that was then
-taken out again; runs/trunk_wire_5.rst). No release carries these steps
-yet, and the figures above are release 1.1's.
+Flat timing of both levels together passes in every mode and corner, with
+the input-budget bound: at FF the earliest data at a partition input
+arrives 19.2 ps (func) and 11.4 ps (shift) after the partition's mean
+register clock, against the partition's least input delay of 10 ps, so
+the margin is 1.4 ps. The least arrival has fallen with each lower budget
+(37.5 ps at 40 ps, 20.1 ps at 30 ps), so the top's launch follows the
+partition's views, and the margin is not stable from build to build
+(runs/input_budget_2.rst). The 10 ps budget puts two hold cells on the
+partition's input paths, which now set its worst setup (+5.8 ps at SS).
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
@@ -61,36 +64,36 @@ test, given in its commit message and its run record.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`):
-channel sign-off 11, top sign-off 8 and own checks round 8, all in the
-release 1.1 run of runs/release_1_1.rst at commit 27bfbc3. IR and
+channel sign-off 12, top sign-off 9 and own checks round 9, all in the
+release 1.2 run of runs/release_1_2.rst at commit 7339e5e. IR and
 power figures rest on the assumed SRAM power, and every path through an
 SRAM uses its typical-only view, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +12.7 ps; top +45.1 ps; flat +15.0 ps | channel sign-off 11, top sign-off 8, flat timing |
-| clk_dsp, hold at FF | 8 ps uncertainty | channel +4.2 ps; top +9.8 ps; flat +4.2 ps (+19.5 ps at SS) | channel sign-off 11, top sign-off 8, flat timing |
-| scan shift at 100 MHz | both clocks | setup +6.64 ns channel; top +130.6 ps on a crossing path bound to 909 ps; hold as in function | channel sign-off 11, top sign-off 8 |
+| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +5.8 ps; top +31.8 ps; flat +24.2 ps | channel sign-off 12, top sign-off 9, flat timing |
+| clk_dsp, hold at FF | 8 ps uncertainty | channel +3.9 ps; top +7.4 ps; flat +3.9 ps (+12.8 ps at SS) | channel sign-off 12, top sign-off 9, flat timing |
+| scan shift at 100 MHz | both clocks | setup +6.64 ns channel; top +31.8 ps at its worst shift-mode path (not read); hold as in function | channel sign-off 12, top sign-off 9 |
 | throughput | 8 samples in and out per channel per cycle | 8 in every bench run | bench, `samples_per_cycle` |
 | limiter-off latency | at most 6 cycles | 5 cycles | bench, `bypass_latency_cycles` |
-| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,075 placed a partition and 23,555 top | first synthesis, channel sign-off 11, top sign-off 8 |
+| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,199 placed a partition and 23,681 top | first synthesis, channel sign-off 12, top sign-off 9 |
 | SRAMs | 36 planned; 32 at three lanes | 6 a partition, 8 top, 32 | first synthesis |
-| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top sign-off 8 |
+| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top sign-off 9 |
 | partition utilization at start | 53% | 52.97% | channel place 1 |
 | channels between partitions | at most 12 um | 11.84 to 11.89 um | floorplan check |
 | layers | partition M1-M6, top M1-M7, M8/M9 power | as specified | routing check |
 | SLVT share | at most 32% | channel 21.0%, top 0% | rule report |
-| clock-pin slew | 60 ps at TT | channel 27.7 ps, top 31.3 ps | channel sign-off 11, top sign-off 8 |
-| port skew | 5% of the period (45.5 ps) | channel 35.4 ps, top 23.2 ps | channel sign-off 11, top sign-off 8 |
-| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.14% in sign-off (open, tool row), 0.096% from the M9 straps to the partition pins by `make strap-drop` (estimate) | channel sign-off 11, top sign-off 8, strap drop |
-| DRC, LVS | no class beyond a stock block's | channel 0; top 1,828 M4.W.3 markers on the partition's SRAM pins (open, tool row), every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 11, top sign-off 8, nested pins |
-| clock trunks below their layers | 0 | channel 74.2 um, top 23.7 um (open); left out as pin access and via landings, pieces under 1 um: 1,966 (275.7 um) and 1,581 (163.1 um) | rule report, own checks round 8 |
+| clock-pin slew | 60 ps at TT | channel 27.4 ps, top 28.1 ps | channel sign-off 12, top sign-off 9 |
+| port skew | 5% of the period (45.5 ps) | channel 31.2 ps, top 20.2 ps | channel sign-off 12, top sign-off 9 |
+| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.14% in sign-off (open, tool row), 0.096% from the M9 straps to the partition pins by `make strap-drop` (estimate) | channel sign-off 12, top sign-off 9, strap drop |
+| DRC, LVS | no class beyond a stock block's | channel 0; top 1,857 M4.W.3 markers on the partition's SRAM pins (open, tool row), every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 12, top sign-off 9, nested pins |
+| clock trunks below their layers | 0 | channel 40.4 um, top 37.9 um (open); left out as pin access and via landings, pieces under 1 um: 1,954 (264.3 um) and 1,659 (171.8 um) | rule report, own checks round 9 |
 | padding violations | 0 | 0 at both levels | rule report |
 | reserved M7 tracks | 25% in even stripes | 25.95% (1,785 of 6,878 tracks, 85 stripes) | rule report, floorplan check |
 | keep-out 25 x 25 um | no cells, no wire below M8 | 0 shapes, 0 cells | rule report, floorplan check |
 | scan chains | balanced, each ending near its port | 16 of 1,323 to 1,325 flops, 3 of 1,317 to 1,318, 1 of 155; every chain shifts | floorplan check, scan shift |
-| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 8 |
-| power | none given | 54.6 mW a channel, 298.7 mW in all (estimate) | channel sign-off 11, top sign-off 8 |
+| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 9 |
+| power | none given | 54.7 mW a channel, 299.5 mW in all (estimate) | channel sign-off 12, top sign-off 9 |
 
 ## Layout of the repository
 
@@ -163,4 +166,4 @@ The OpenROAD stages run at `THREADS` threads (8 unless set), but
 flow/route.tcl runs the detailed router at 8 threads whatever `THREADS`
 is. The detailed router's result can change with its thread count, so a build
 repeats a recorded one exactly only at 8 router threads, as in the
-release 1.1 run (runs/release_1_1.rst).
+release runs (runs/release_1_1.rst, runs/release_1_2.rst).
