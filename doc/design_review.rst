@@ -449,8 +449,10 @@ covers it.
        rebuild of release 1.1's flow at FF in func; the check fails on a
        budget of 60 ps and on constraints without a budget
        (runs/checks_fail_once.rst); runs/input_budget_2.rst: 27.0 and 20.1
-       ps against 30 ps on the build of commit 2b21f14, failing; the
-       release 1.2 run for 10 ps (runs/release_1_2.rst)
+       ps against 30 ps on the build of commit 2b21f14, failing;
+       runs/release_1_2.rst: 19.2 and 11.4 ps against 10 ps (margin 1.4
+       ps), passing; the least arrival fell with each lower budget, so the
+       margin is not stable and the top's launch is held only by the check
    * - G2
      - Top setup fell from +61.8 to +45.1 ps at SS in release 1.1, and its
        worst path was not recorded.

@@ -16,7 +16,7 @@ build folder, the make run without a stop:
    (07:08 to 07:22; its manifest reads "with local changes", which is
    runs/signoff.csv as the channel's record run had rewritten it, and no
    input of the views), ``signoff run signoff/bwl_top.toml --release`` (from
-   07:07; still running when this record was first written) from a second clone of the same commit whose build/
+   07:07 to 09:10) from a second clone of the same commit whose build/
    links to the same build folder, so that the record run's rewrite of
    runs/signoff.csv could not reach the release run's comparison, and
    ``--record`` (from 07:07 in the first clone). The record run was
@@ -162,7 +162,22 @@ its port registers (394 ps in release 1.1); coverage 98.5% of lines and
 97.3% of branches, mutants 96.7% and 85% of the control mutants, as
 before. The worst top setup path of this run was not read.
 
-The top's release and record runs were still going when this record was first written.
+The release run (``--release``, 07:07 to 09:10)::
+
+  FAIL  ir           0 of 2 items passed, 2440 s
+          fail drop/VDD: 3.1371 % (at most 2.5), 22 mV at u_channel3 (197.586, 175.881) [open: tool: ...]
+          fail drop/VSS: 2.9696 % (at most 2.5), 20.8 mV at u_channel3 (197.586, 175.497) [open: tool: ...]
+  FAIL  drc          3 of 4 items passed, 7330 s
+          fail rule/M4.W.3: 1857 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL bwl_top (not signed off): 28 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+The top fails the release bars on exactly the two rows of signoff/pending
+that start with ``tool:``, and their stand-ins pass (``make strap-drop``
+0.096%, ``make nested-pins`` 5,402 of 5,402 edges on SRAM pins). Its
+record items against release 1.1's runs/signoff.csv pass.
+
+The top's record run, run again alone from 08:05, was still going when this record was written; runs/signoff.csv carries its channel rows from the channel's record run and release 1.1's top rows.
 
 Trunk wire
 ----------
