@@ -22,7 +22,7 @@ build folder, the make run without a stop:
    ``--record`` (from 07:07 in the first clone). The record run was
    stopped at 07:33 by a watchdog when the free memory fell to 817 MB
    with three sign-off runs of the top going, and ran again alone
-   from 08:05, after the make run's top sign-off (still running when this record was first written).
+   from 08:05 to 09:25, after the make run's top sign-off.
 
 Each ``signoff run`` had its own --out, with 6 cores for the channel's
 and 4 for the top's. The hand-off and sign-off runs went beside the make
@@ -177,7 +177,15 @@ that start with ``tool:``, and their stand-ins pass (``make strap-drop``
 0.096%, ``make nested-pins`` 5,402 of 5,402 edges on SRAM pins). Its
 record items against release 1.1's runs/signoff.csv pass.
 
-The top's record run, run again alone from 08:05, was still going when this record was written; runs/signoff.csv carries its channel rows from the channel's record run and release 1.1's top rows.
+The record runs (``--record``) gave ``SIGNOFF PASS bwl_channel: 28
+passed`` (05:57 to 06:21) and ``SIGNOFF OPEN bwl_top (not signed off): 27
+passed; open: ir, drc`` (08:05 to 09:25), and rewrote runs/signoff.csv
+with this run's figures: the channel's setup slack 12.678 to 5.844 ps,
+hold slack 4.189 to 3.882 ps, cell area 5,594.6 to 5,607.2 um2, power
+54.637 to 54.659 mW and wire length 165,417 to 166,431 um, and the top's
+setup slack 45.1 to 31.8 ps, hold slack 9.82 to 7.39 ps, cell area 3,587.5
+to 3,617.7 um2, power 298.68 to 299.50 mW and wire length 343,808 to
+343,165 um.
 
 Trunk wire
 ----------

@@ -19,16 +19,16 @@ bwl_top,bench_bypass_latency_cycles,5
 bwl_top,bench_samples_per_cycle,8
 bwl_top,bench_workload_end_ns,39747.3
 bwl_top,bench_workload_start_ns,34146.1
-bwl_top,cell_area_um2,3587.54
+bwl_top,cell_area_um2,3617.71
 bwl_top,core_area_um2,96155.9
 bwl_top,die_area_um2,96867.8
 bwl_top,excepted_endpoints,1176
 bwl_top,exceptions,14
-bwl_top,hold_slack_ns,0.009824
+bwl_top,hold_slack_ns,0.007389
 bwl_top,max_delays_ns,0.909
 bwl_top,period_ns,0.909
-bwl_top,power_mw,298.68
-bwl_top,setup_slack_ns,0.04513
+bwl_top,power_mw,299.498
+bwl_top,setup_slack_ns,0.031802
 bwl_top,synth_cells,16920
 bwl_top,timed_endpoints,19910
-bwl_top,wire_length_um,343808
+bwl_top,wire_length_um,343165
