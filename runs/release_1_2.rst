@@ -26,7 +26,7 @@ build folder, the make run without a stop:
 
 Each ``signoff run`` had its own --out, with 6 cores for the channel's
 and 4 for the top's. The hand-off and sign-off runs went beside the make
-run to land the release within the session, each reading only the final
+run to shorten the release run, each reading only the final
 files of a level that the make run had finished; the order differs from
 release 1.1's, where every run followed the make run. Commit 7339e5e differs from release 1.1 (27bfbc3) in flow
 scripts, constraints, the sign-off configuration's least input delay and

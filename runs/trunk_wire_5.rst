@@ -234,7 +234,7 @@ this record was written; its detailed route ended with 0 violations and
 read 26.9 um of trunk wire below M6 in 645 trunk nets (1,704 pieces under
 1 um, 176.1 um), against 22.8 um in 470 nets in the rebuild, so the
 per-track guide move does not lower the top's figure either. The rule
-report of the top's final database, read in the next session, gives the
+report of the top's final database, read later on the same build, gives the
 same figures (26.9 um in 14 nets; 1,704 pieces under 1 um, 176.1 um): the
 top of this build had no ECO, since its finishing step found no hold miss
 (setup +8.5 ps at SS, hold +3.8 ps at FF), so this build does not test the
