@@ -161,7 +161,8 @@ flat-timing:
 
 # Hand-off views of the current level from its final database, in one folder
 # with a manifest: GDS, LEF abstract, Liberty of each mode and corner (one
-# session each), netlist, SPEF, the SDC of each mode and the rule report.
+# session each, and each checked against the routed level), netlist, SPEF,
+# the SDC of each mode and the rule report.
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF := build/handoff/$(DESIGN)
 .PHONY: handoff
@@ -176,6 +177,13 @@ handoff: $(OUT)/6_final.gds
 	  MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_liberty.tcl > $(LOGS)/8_handoff_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/8_handoff_$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	status=0; for mode in func shift; do for corner in SS TT FF; do \
+	  log=$(LOGS)/8_handoff_check_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner MODEL=$(HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib $(OPENROAD) scripts/handoff_models.tcl > $$log 2>&1 || status=1; \
+	  grep -q '^handoff models: .* passes$$' $$log || { status=1; tail -5 $$log; }; \
+	  grep -E '^(PASS|FAIL|handoff models:) ' $$log; \
+	done; done; \
+	if [ $$status = 1 ]; then echo "handoff: the model check fails"; exit 1; fi
 	rules=0; ODB=$(OUT)/6_final.odb openroad -no_init -no_splash -exit scripts/rule_report.tcl > $(HANDOFF)/$(DESIGN).rules.rpt 2>&1 || rules=1; \
 	  HANDOFF=$(HANDOFF) python3 scripts/handoff_list.py && \
 	  if [ $$rules = 1 ]; then tail -12 $(HANDOFF)/$(DESIGN).rules.rpt; echo "handoff: the rule report fails"; exit 1; fi
