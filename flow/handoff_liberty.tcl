@@ -29,5 +29,75 @@ read_spef $::env(OUT)/6_final.spef
 
 set name ${design}_${mode}_$corner
 file mkdir $::env(HANDOFF)
-write_timing_model -library_name $name $::env(HANDOFF)/$name.lib
-puts "handoff: wrote $::env(HANDOFF)/$name.lib"
+set lib $::env(HANDOFF)/$name.lib
+write_timing_model -library_name $name $lib
+
+# Clock-tree paths from the level's own registers, underated like the rest of the model:
+# write_timing_model takes the partitions' clock pins for sinks and leaves out their trees
+unset_timing_derate
+sta::worst_slack_cmd max
+set partitions [env_list BLOCKS]
+set tree {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name] in $partitions} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  foreach end {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $end $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
+          continue
+        }
+        set source [expr {$mark eq "^" ? "rise" : "fall"}]
+        set sense [expr {$source eq $end ? "positive_unate" : "negative_unate"}]
+        set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+        set key [list $port ${side}_clock_tree_path $sense cell_$end]
+        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]]
+        if {![dict exists $tree $key] || [tcl::mathfunc::$side $time [dict get $tree $key]] == $time} {
+          dict set tree $key $time
+        }
+      }
+      $paths finish
+    }
+  }
+}
+
+# Rewrite the figures in place
+set file [open $lib]
+set lines [split [read $file] \n]
+close $file
+set pin ""
+set type ""
+set sense ""
+set table ""
+set replaced 0
+set written {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+    set type ""
+    set sense ""
+  }
+  regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type
+  regexp {^\s*timing_sense\s*:\s*(\S+);} $line -> sense
+  regexp {^\s*(cell_rise|cell_fall)\(} $line -> table
+  if {[string match *_clock_tree_path $type] && [regexp {^(\s*values\(")[^"]*("\);)} $line -> head tail]} {
+    set key [list $pin $type $sense $table]
+    if {![dict exists $tree $key]} {
+      error "handoff: no register arrival for $key"
+    }
+    puts "handoff: $key [lindex [regexp -inline {"([^"]*)"} $line] 1] -> [format %.5f [dict get $tree $key]]"
+    set line $head[format %.5f [dict get $tree $key]]$tail
+    incr replaced
+  }
+  lappend written $line
+}
+if {!$replaced} {
+  error "handoff: $lib has no clock-tree path"
+}
+set file [open $lib w]
+puts -nonewline $file [join $written \n]
+close $file
+puts "handoff: wrote $lib, $replaced clock-tree figures from the registers"
