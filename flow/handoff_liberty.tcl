@@ -32,15 +32,21 @@ file mkdir $::env(HANDOFF)
 set lib $::env(HANDOFF)/$name.lib
 write_timing_model -library_name $name $lib
 
-# Clock-tree paths from the level's own registers, underated like the rest of the model:
-# write_timing_model takes the partitions' clock pins for sinks and leaves out their trees
+# Clock-tree paths to every register of the level, underated like the rest
+# of the model. write_timing_model takes a partition's clock pin for a sink
+# and leaves out the partition's own tree, so each partition pin counts with
+# its view's clock-tree path added (flow/clock_trees.tcl).
+source $::env(FLOW_DIR)/clock_trees.tcl
 unset_timing_derate
 sta::worst_slack_cmd max
 set partitions [env_list BLOCKS]
+set partition_trees [partition_clock_trees $corner]
 set tree {}
 foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name] in $partitions} {
-    continue
+  set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  set inside {}
+  if {$cell in $partitions} {
+    set inside [dict get $partition_trees $cell [get_property $pin lib_pin_name]]
   }
   set vertex [lindex [$pin vertices] 0]
   foreach end {rise fall} {
@@ -56,6 +62,9 @@ foreach pin [sta::all_registers -clock_pins] {
         set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
         set key [list $port ${side}_clock_tree_path $sense cell_$end]
         set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]]
+        if {$inside ne ""} {
+          set time [expr {$time + [lindex [dict get $inside ${side}_clock_tree_path] [expr {$end eq "rise" ? 0 : 1}]]}]
+        }
         if {![dict exists $tree $key] || [tcl::mathfunc::$side $time [dict get $tree $key]] == $time} {
           dict set tree $key $time
         }

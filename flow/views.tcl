@@ -26,8 +26,10 @@ read_spef $::env(OUT)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $copy
 read_spef $::env(OUT)/6_final.spef
-report_clock_latency > $::env(REPORTS)/views_latency_$corner.rpt
+# The latency report comes after the model: run before it, its derated
+# timing stayed cached and every clock-to-output arc came out up to 15.9 ps late
 write_timing_model -library_name ${design}_$corner $::env(OUT)/${design}_$corner.lib
+report_clock_latency > $::env(REPORTS)/views_latency_$corner.rpt
 
 # A full OBS on the top routing layer makes the global router give the layer
 # above no capacity over the block, so no net of the top crossed a partition

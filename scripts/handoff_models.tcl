@@ -139,13 +139,19 @@ proc check_model {} {
   unset_timing_derate
   sta::worst_slack_cmd max
 
-  # Rising clock at the level's registers, the partitions' clock pins left out
+  # Rising clock at the level's registers, those inside a partition at its
+  # clock pin with the partition view's own clock-tree path added
+  source $::env(FLOW_DIR)/clock_trees.tcl
   set partitions [env_list BLOCKS]
+  set partition_trees [partition_clock_trees $corner]
   set tree {}
   foreach pin [sta::all_registers -clock_pins] {
     set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
     if {$cell in $partitions} {
-      continue
+      set port [get_property $pin lib_pin_name]
+      if {![dict exists $partition_trees $cell $port]} {
+        error "no clock-tree path of $cell/$port in its view"
+      }
     }
     set vertex [lindex [$pin vertices] 0]
     foreach side {min max} {
@@ -156,6 +162,9 @@ proc check_model {} {
           continue
         }
         set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+        if {$cell in $partitions} {
+          set time [expr {$time + [lindex [dict get $partition_trees $cell $port ${side}_clock_tree_path] 0]}]
+        }
         if {![dict exists $tree $clock $side] || [tcl::mathfunc::$side $time [lindex [dict get $tree $clock $side] 0]] == $time} {
           dict set tree $clock $side [list $time [get_full_name $pin]]
         }
