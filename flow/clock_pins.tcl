@@ -502,6 +502,16 @@ proc clock_pins_without_stack {{list 0}} {
     lassign $group cells lead
     set first [lindex $cells 0]
     set box [$first getBBox]
+    # A load that abuts its one driver (a clock gate's root buffer) is
+    # joined on M1 and M2 and needs no stack
+    set iterms [[$lead getNet] getITerms]
+    set outputs [lmap iterm $iterms {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $iterms] == 2 && [llength $outputs] == 1} {
+      set driver_box [[[lindex $outputs 0] getInst] getBBox]
+      if {[$driver_box xMax] == [$box xMin] && [$driver_box yMin] == [$box yMin]} {
+        continue
+      }
+    }
     if {![stack_clear [stack_bar_at [stack_pin_bar [$lead getMTerm]] [$first getMaster] [$box xMin] [$box yMin] [$first getOrient]]]} {
       incr without
       if {$list} {

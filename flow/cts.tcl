@@ -65,6 +65,13 @@ puts "SRAMs off the tree: [llength $srams]"
 # CTS_EXTRA_ARGS is the level's own: the top builds its tree with
 # -no_obstruction_aware, since its tree otherwise went round the partitions
 # along the south margin to reach the west strip's capture registers.
+# Clock gates by row (flow/gate_rows.tcl)
+source $::env(FLOW_DIR)/gate_rows.tcl
+set horizontal_trunk [expr {[[$tech findLayer $trunk_layer] getDirection] eq "HORIZONTAL" ? $trunk_layer : $::env(MAX_ROUTING_LAYER)}]
+set gates [place_gates_by_rows [$tech findLayer $horizontal_trunk] 24]
+detailed_placement
+check_placement
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
   {*}[expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}] \
@@ -257,6 +264,7 @@ foreach entry $srams {
   $buffer setPlacementStatus PLACED
   puts "SRAM [$inst getName]: buffer beside [$driver getName], [format %.1f [microns $best]] um to its nearest register"
 }
+set gate_cells [abut_gate_roots $gates]
 global_connect
 detailed_placement
 check_placement
@@ -330,7 +338,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
-foreach inst $pinned {
+foreach inst [concat $pinned $gate_cells] {
   $inst setPlacementStatus PLACED
 }
 check_placement

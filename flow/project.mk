@@ -66,7 +66,7 @@ placed-ir-run:
 .PHONY: final gds views signoff flat-timing rules
 
 $(OUT)/4_cts.stamp: $(OUT)/3_place.stamp FORCE
-	@scripts/stamp $@ $< flow/cts.tcl flow/clock_pad.tcl flow/clock_pins.tcl flow/load.tcl flow/$(DESIGN).mk $(SDC) $(BLOCK_FILES)
+	@scripts/stamp $@ $< flow/cts.tcl flow/gate_rows.tcl flow/clock_pad.tcl flow/clock_pins.tcl flow/load.tcl flow/$(DESIGN).mk $(SDC) $(BLOCK_FILES)
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_4_placed.odb
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; false)
