@@ -155,3 +155,114 @@ proc move_trunk_guides_to_free_tracks {low high} {
   puts "trunk guides moved to free tracks: $moved segments in $nets nets, $stuck without a free track nearby"
   return $stuck
 }
+
+# One trunk per row, a trial's step that the flow does not use (TRUNK_ROWS
+# in flow/route.tcl): it raised the channel's trunk wire from 40.4 to 60.4 um
+# (runs/trunk_wire_7.rst). Guides cannot name a track, so each trunk segment
+# that overlaps another trunk net's segment in its global-route row moves to
+# the nearest row within four, on the side of its net's pins, where no other
+# trunk runs over its span and the layer has a free track, with bridges on
+# the other trunk layer at its ends. Longer segments keep their rows first.
+proc separate_trunk_rows {layer_name other_name} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set layer [$tech findLayer $layer_name]
+  set other [$tech findLayer $other_name]
+  if {[$layer getDirection] ne "HORIZONTAL"} {
+    error "trunk rows: $layer_name is not horizontal"
+  }
+  set segments {}
+  foreach net [trunk_nets] {
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set pin_y [expr {[llength $ys] ? [::tcl::mathop::+ {*}$ys] / [llength $ys] : 0}]
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $layer} {
+        continue
+      }
+      set box [$guide getBox]
+      if {[$box dx] < 2 * [$box dy]} {
+        continue
+      }
+      lappend segments [list $net $guide [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pin_y [$box dx]]
+    }
+  }
+  set segments [lsort -integer -decreasing -index 7 $segments]
+
+  # Rows taken, by their lower edge: {x1 x2 net}
+  set taken [dict create]
+  set shared 0
+  set moved 0
+  set stuck 0
+  foreach segment $segments {
+    lassign $segment net guide x1 y1 x2 y2 pin_y
+    set height [expr {$y2 - $y1}]
+    set overlaps {}
+    foreach row [list $y1] {
+      if {[dict exists $taken $row]} {
+        foreach span [dict get $taken $row] {
+          lassign $span a b owner
+          if {$owner ne [$net getName] && $a < $x2 && $b > $x1} {
+            lappend overlaps $owner
+          }
+        }
+      }
+    }
+    if {![llength $overlaps]} {
+      dict lappend taken $y1 [list $x1 $x2 [$net getName]]
+      continue
+    }
+    incr shared
+    set side [expr {$pin_y >= ($y1 + $y2) / 2 ? 1 : -1}]
+    set target {}
+    foreach step {1 2 3 4} {
+      foreach direction [list $side [expr {-$side}]] {
+        set new_y1 [expr {$y1 + $direction * $step * $height}]
+        set new_y2 [expr {$new_y1 + $height}]
+        if {$new_y1 < [$die yMin] || $new_y2 > [$die yMax]} {
+          continue
+        }
+        set clear 1
+        if {[dict exists $taken $new_y1]} {
+          foreach span [dict get $taken $new_y1] {
+            lassign $span a b owner
+            if {$owner ne [$net getName] && $a < $x2 && $b > $x1} {
+              set clear 0
+              break
+            }
+          }
+        }
+        if {$clear && [free_tracks $layer $new_y1 $new_y2 $x1 $x2]} {
+          set target $new_y1
+          break
+        }
+      }
+      if {$target ne {}} {
+        break
+      }
+    }
+    if {$target eq {}} {
+      incr stuck
+      dict lappend taken $y1 [list $x1 $x2 [$net getName]]
+      continue
+    }
+    set new_y1 $target
+    set new_y2 [expr {$new_y1 + $height}]
+    odb::dbGuide_destroy $guide
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $new_y1 $x2 $new_y2] 0
+    set span_lo [expr {min($y1, $new_y1)}]
+    set span_hi [expr {max($y2, $new_y2)}]
+    foreach end [list [list $x1 [expr {$x1 + $height}]] [list [expr {$x2 - $height}] $x2]] {
+      lassign $end e1 e2
+      odb::dbGuide_create $net $other $layer [odb::new_Rect $e1 $span_lo $e2 $span_hi] 0
+    }
+    dict lappend taken $new_y1 [list $x1 $x2 [$net getName]]
+    incr moved
+  }
+  puts "trunk rows: [llength $segments] segments on $layer_name, $shared sharing a row with another trunk, $moved moved, $stuck left"
+  return $stuck
+}

@@ -296,6 +296,15 @@ if {$slow_wns < -45} {
 if {$start ne "eco"} {
   lift_trunk_guides $trunk_layer $::env(MAX_ROUTING_LAYER)
   move_trunk_guides_to_free_tracks $trunk_layer $::env(MAX_ROUTING_LAYER)
+  # A trial's switch: one trunk per row (flow/guide_move.tcl); not used by
+  # the flow, since it raised the channel's trunk wire (runs/trunk_wire_7.rst)
+  if {[env_list TRUNK_ROWS] ne ""} {
+    set trunk_layers [list $trunk_layer $::env(MAX_ROUTING_LAYER)]
+    if {[[$tech findLayer $trunk_layer] getDirection] eq "VERTICAL"} {
+      set trunk_layers [lreverse $trunk_layers]
+    }
+    separate_trunk_rows {*}$trunk_layers
+  }
 }
 
 # A trial's switch: trunk nets first, alone between the given layers
