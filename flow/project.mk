@@ -61,8 +61,8 @@ placed-ir-run:
 	$(OPENROAD) scripts/placed_ir.tcl 2>&1 | tee $(REPORTS)/placed_ir.txt | grep -E '^(placed drop|Error)'
 
 # Clock tree, routing, finishing, GDS and views of the current level.
-# The ECO runs only when the finished database misses hold at a corner or
-# breaks a slew, load or fanout limit.
+# The ECO runs only when the finished database misses setup at the slow corner,
+# hold at a corner, or a slew, load or fanout limit.
 .PHONY: final gds views signoff flat-timing rules
 
 $(OUT)/4_cts.stamp: $(OUT)/3_place.stamp FORCE
@@ -83,7 +83,7 @@ $(OUT)/6_final.stamp: $(OUT)/5_route.stamp FORCE
 
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_2_route.odb
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; false)
-	if grep -q 'hold wns -' $(LOGS)/6_finish.log || grep -q VIOLATED $(REPORTS)/final_electrical.rpt; then \
+	if grep -q 'hold wns -\|slow: setup wns -' $(LOGS)/6_finish.log || grep -q VIOLATED $(REPORTS)/final_electrical.rpt; then \
 	  routed=0; \
 	  for attempt in 1 2 3; do \
 	    if START=eco $(OPENROAD) flow/route.tcl > $(LOGS)/5_3_eco.log 2>&1; then routed=1; break; fi; \

@@ -177,6 +177,12 @@ if {$start eq "eco"} {
   # where the global route's estimate had been within the limit.
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
   repair_design {*}[repair_design_args]
+  # Setup on the extracted parasitics too. The partition's input paths carry
+  # two hold cells each, and a tree that moved 16 ps between the global
+  # route's estimate and extraction left them at -13.3 ps. Pin swaps and
+  # buffer removal are left out, since the ECO reroutes only the nets of new
+  # and resized cells.
+  repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin [hold_margin]
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
