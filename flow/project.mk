@@ -72,7 +72,7 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_4_placed.odb
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; false)
 
 $(OUT)/5_route.stamp: $(OUT)/4_cts.stamp FORCE
-	@scripts/stamp $@ $< flow/route.tcl flow/trunk_route.tcl flow/guide_move.tcl $(wildcard flow/$(DESIGN).route.tcl) -- "$(REPAIR_DESIGN_ARGS)" "$(HOLD_MARGIN_PS)"
+	@scripts/stamp $@ $< flow/route.tcl flow/trunk_route.tcl flow/guide_move.tcl flow/supply_rows.tcl $(wildcard flow/$(DESIGN).route.tcl) -- "$(REPAIR_DESIGN_ARGS)" "$(HOLD_MARGIN_PS)"
 
 $(OUT)/5_2_route.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
 	rm -f $(OUT)/5_3_eco.odb

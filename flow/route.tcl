@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/trunk_route.tcl
 # The guide move, which both levels' route files source too, is read here
 # as well, since a run with START=detail reads no level route file
 source $::env(FLOW_DIR)/guide_move.tcl
+source $::env(FLOW_DIR)/supply_rows.tcl
 set reports $::env(REPORTS)
 set start [expr {[info exists ::env(START)] ? $::env(START) : "global"}]
 set odb [dict get {global 4_cts.odb detail 5_1_grt.odb eco 5_2_route.odb} $start]
@@ -296,6 +297,10 @@ if {$slow_wns < -45} {
 if {$start ne "eco"} {
   lift_trunk_guides $trunk_layer $::env(MAX_ROUTING_LAYER)
   move_trunk_guides_to_free_tracks $trunk_layer $::env(MAX_ROUTING_LAYER)
+  # Off rows that an M6 supply pair covers: the top's longest trunk piece ran
+  # 16 um on M4 under a pair, in a guide row that the move took as free
+  move_trunk_guides_off_supply_rows $trunk_layer $::env(MAX_ROUTING_LAYER)
+  puts "trunk pins of clock buffers in supply rows: [clock_pins_in_supply_rows M6 1]"
 }
 
 # A trial's switch: trunk nets first, alone between the given layers
