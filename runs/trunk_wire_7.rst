@@ -1,0 +1,196 @@
+Clock-trunk wire: the top's net under the supply pair, and the top's worst setup path
+=====================================================================================
+
+Release 1.2 (commit 7339e5e, runs/release_1_2.rst) reads 37.9 um of
+clock-trunk wire below M6 at the top, before and after its ECO, 16.0 um of
+it on clknet_3_7_1_clk_dsp_regs under the M6 supply pair at y 195.309 to
+195.981 um. This record reads that net and the other twelve from the
+release run's top databases (4_cts, 5_1_grt, 5_2_route, 6_final), and the
+top's worst setup path from its final database and sign-off reports. It
+then routes a copy of the release run's global route with one new step and
+reads the result. Trunk figures are from the rule report
+(scripts/rule_report.tcl), timing from flow/finish.tcl.
+
+Worst setup path at SS
+----------------------
+
+The sign-off's func SS setup report and flow/finish.tcl agree: the worst
+path is a crossing from clk_reg to clk_dsp, under the SDC's ``set_max_delay
+909 -ignore_clock_latency``, so both clock arrivals count as zero::
+
+  Startpoint: u_register_port/dsp_channel[0]$_SDFFE_PP0P_ (clk_reg)
+  Endpoint: u_bridge/coef_wdata[59]$_SDFFE_PP0P_ (clk_dsp)
+  Path Group: path delay
+   3    5.7   67.6   90.6   90.6 v u_register_port/dsp_channel[0]$_SDFFE_PP0P_/QN (SDFHx1)
+  14   12.3  189.2  111.5  202.4 ^ u_register_port/_0962_/Y (INVx1_ASAP7_75t_R)
+   1    2.6   12.5   40.8  308.1 ^ u_bridge/wire8019/Y (BUFx16f_ASAP7_75t_R)
+   2   20.9  140.7   59.0  368.0 ^ u_bridge/wire11126/Y (BUFx2_ASAP7_75t_L)
+   2    7.7   79.9   63.2  439.9 v u_bridge/_1942_/Y (INVx2_ASAP7_75t_R)
+   1    9.0  101.1   99.0  546.1 v u_bridge/_1943_/Y (OR5x1_ASAP7_75t_L)
+  69   59.6  105.4   43.6  703.5 v u_bridge/place4314/Y (BUFx6f_ASAP7_75t_L)
+             189.8   58.4  761.9 v u_bridge/_1980_/B (NAND2x1_ASAP7_75t_R)
+                           852.5   data arrival time
+                    909.0  909.0   max_delay
+                    -24.7  884.3   library setup time
+                            31.8   slack (MET)
+
+The data take 852.5 ps from the register port (x 120, y 21 um) to the
+bridge's write registers in the west strip (x 9, y 107 um). The largest
+stages are the INVx1 with 14 loads (111.5 ps, 189 ps slew), the OR5x1
+(99.0 ps) and the wire behind the 69-load BUFx6f (58.4 ps).
+
+The same path on the detailed route before the ECO (5_2_route.odb,
+extracted in the same way) read 762.5 ps and +121.7 ps: the worst path of
+the top there was clk_dsp's at +40.0 ps, and the crossing group's worst
++59.2 ps. The ECO's ``repair_design`` (``-max_wire_length 100`` on the
+extracted wires) put the BUFx2 wire11126 at the head of net8014, the
+BUFx16f's net of about 99 um to _1942_ and to place4467 in the west strip,
+so the BUFx2 drives both at 20.9 fF and 140.7 ps of slew: 59.0 ps in the
+buffer, 28.5 ps more in _1942_ and 5.3 ps more in the OR5x1 from the slower
+edges, 90.0 ps on the path in all. The ECO
+checks no setup after its repair.
+
+Release 1.1's +45.1 ps was a clk_dsp path (runs/top_setup_1_1.rst); the
+crossing group was not read there and met by at least that. The same
+clk_dsp path reads +40.0 ps in release 1.2 before the ECO and +37.2 ps
+after it (gen_lane[0].u_deskew/cycles[4] to acq_data[127]): its capture
+clock arrives 16.0 ps earlier (357.4 against 373.4 ps), its data arrive
+9.2 ps later, with a hold buffer (hold10100, HB4xp67, 127.6 ps) behind the launch
+register, and its reconvergence pessimism gives back 18.7 ps (32.1 against
+13.4 ps). So the fall to +31.8 ps is the ECO's buffer; without it the top
+would read about +37 ps. A buffer as strong as the one before it, or a
+setup repair after the ECO's electrical repair, would take back most of
+the 90 ps; neither was run.
+
+Why clknet_3_7_1_clk_dsp_regs ran under the pair
+------------------------------------------------
+
+The driver clkbuf_3_7_1_clk_dsp_regs stands at x 372.7, y 155.5 um, and its
+eleven loads are clock buffers in the east strip and the channel above the
+partition u_channel3 (x 311.0 to 419.4, y 158.2 to 197.4 um); split1 and
+split2 of clknet_4_15 stand at y 196.8 and 197.4 um, just north of the
+pair. The global route takes the trunk north on M7 at x 388.2 um, west on
+M6 at y 193.8 to 194.4 um to the partition's corner (its M6 blockage ends
+at x 385.18, y 193.88 um), north on M7 at x 384.8 um, and then west on M6
+in the cell row y 195.51 to 196.08 um from x 385.3 to 364.2 um: the row of
+the pair (VSS y 195.309 to 195.597, VDD 195.693 to 195.981 um). The guide
+lift found nothing of this net below M6, and the guide move left the row,
+since it counted one free track in it::
+
+  FREE M6 row y 195.510-196.080 x 364.230-385.320: 1
+
+The move counts a track taken within half a wire and the layer's spacing,
+16 + 32 nm, of a blocker. The free one is at y 196.048 um, 67 nm from the
+VDD strap's edge; the M6 spacing table asks 72 nm beside a wire wider
+than 32 nm, so no trunk wire fits in the row. The router laid the run on
+M4 under the pair at y 195.80 um (4.0, 4.0 and 6.3 um), one 4.0 um piece
+on M6 on the next row's track at y 196.112 um, and a 1.7 um M5 piece down
+to the partition's corner.
+
+The other twelve nets (21.9 um)
+-------------------------------
+
+Each piece of 1 um or more, with the pins within 1.5 um of it and the
+supply shapes within 0.3 um, read from the final database:
+
+======================================  =========  =====================================================
+net                                     piece      ends and neighbours
+======================================  =========  =====================================================
+net8738 (west-edge wire repeater)       M5 1.24,   M7 column at x 3.66 under the VSS M9 strap, crossing
+                                        1.18, 1.05 the pairs at y 92.7, 98.1 and 168.3 um
+clknet_3_3_1_clk_dsp_regs               M5 1.11    same column, across the pair at y 60.3 um
+clknet_4_10__leaf_clk_dsp_regs          M5 2.12    M7 column at x 381.0 under the VDD M9 strap, across the
+                                                   pair at y 22.5 um to an input 0.9 um above it
+clknet_4_14__leaf_clk_dsp_regs_split1   M5 1.11,   across the pairs at y 152.1 and 168.3 um, one to an
+                                        1.12       input 0.3 um above the pair
+clknet_3_0_1_clk_dsp_regs               M5 1.22    across the pair at y 22.5 um to an input 0.3 um above
+                                                   it, beside a VSS stack's M7 pad (x 356.78 to 357.30)
+                                                   and a reserved stripe (x 358.13)
+clknet_4_0__leaf_clk_dsp_regs           M5 1.00    the driver's output 0.13 um below the pair at y 22.5
+                                                   um, under a reserved stripe (x 332.53 to 333.87)
+clknet_4_3__leaf_clk_dsp_regs_split1    M3 2.27    two inputs in one column (x 387.36), across the pair
+                                                   at y 49.5 um
+clknet_4_0__leaf_clk_dsp_regs_split3    M3 2.54    the driver and an input, across the pair at y 17.1 um
+clknet_4_8__leaf_clk_dsp_regs_split2    M3 2.27    two inputs in one column (x 416.03), 0.24 um from a
+                                                   reserved stripe
+clknet_4_14__leaf_clk_dsp_regs_split2   M3 1.16    the driver and two inputs within 1.5 um
+clknet_2_2_0_clk_reg                    M3 1.37    two inputs in one column (x 125.4), 0.24 um from an M5
+                                                   strap
+clknet_4_8__leaf_clk_dsp_regs_split4    M2 1.17    the driver's output to an input beside it
+======================================  =========  =====================================================
+
+Two classes. Eight nets, 16.0 um, cross an M6 supply pair with a vertical
+piece on M5 or M3. Where the column is under an M9 strap (net8738,
+clknet_3_3_1, clknet_4_10), the M6-M9 via stack of the pair leaves an M7
+pad 0.516 um wide that fills the 0.57 um guide column, so the M7 trunk
+cannot pass over the pair and drops to M5 under it; most of the others end
+at a pin 0.07 to 0.9 um from a pair. Four nets, 6.0 um, join pins that stand in one
+column or a cell apart, as runs/trunk_wire_5.rst read in release 1.1.
+
+The step
+--------
+
+flow/supply_rows.tcl, called by flow/route.tcl after the guide move, reads
+the M6 supply straps from the database and widens each by half a wire and
+the layer's spacing for the strap's width (72 nm at 0.288 um). A trunk
+guide on the horizontal trunk layer, or a via onto it from the layer
+below, in a row with no track clear of those spans moves to the nearest
+clear row within 8, with bridges on the vertical trunk layer (and on the
+layer below for a via) across both rows at its ends. It also counts the
+trunk pins of clock buffers with no clear M6 track along them. No pin is
+moved: the straight-stack step of the tree (flow/clock_pins.tcl) already
+clears every trunk input pin of horizontal fixed metal by 0.15 um, and the
+count is 0 at both levels on release 1.2's global routes, outputs
+included. The tree stage was therefore not run again.
+
+On the top's global route the step moved 7 guides in 2 nets
+(clknet_3_7_1_clk_dsp_regs's row of the pair to y 194.94 to 195.51 um, and
+one via landing of net8738 at y 98.04 um); on the channel's, 2 via guides
+of 1 net. Its first form left the M5-to-M6 via guides in the old row and
+the detailed router stopped with ``DRT-0229 genGuides_split split_indices
+is empty on M5``; the via guides now move with the M6 ones.
+
+Result
+------
+
+From a copy of the release run's top global route (5_1_grt.odb),
+``START=detail`` flow/route.tcl, then flow/finish.tcl, in this worktree's
+build folder::
+
+  trunk guides moved off supply rows: 7 guides in 2 nets, 0 without a clear row nearby
+  trunk pins of clock buffers in supply rows: 0
+  [INFO DRT-0199]   Number of violations = 0.
+  clock trunk wire below M6/M7 (um), 559 nets                22.3      0  FAIL
+  trunk pieces under 1 um below M6/M7, left out as pin access and via landings: 1655 pieces, 170.7 um
+  12 trunk nets, longest: {net8738 3.8} {clknet_4_0__leaf_clk_dsp_regs_split3 2.5} ...
+  final slow: setup wns 40.0 ps tns 0.0 ps, hold wns 13.3 ps tns 0.0 ps
+  final fast: setup wns 330.9 ps tns 0.0 ps, hold wns -0.9 ps tns -0.9 ps
+
+clknet_3_7_1_clk_dsp_regs now runs on M6 at y 195.216 um from x 364.7 to
+385.2 um, below the pair, with no piece below M6. The other pieces are
+release 1.2's but one: net8738's via landing moved down a row, and its M5
+piece there grew from 1.18 to 1.56 um, since the M7 pad still blocks that
+column.
+
+The route's session read flow/route.tcl as it went: two comment lines
+added to the file during the run ended it with ``invalid command name
+"hem"`` after it had saved 5_2_route.odb, which the figures above read.
+
+=====================================  ==================  ==================
+figure, top                            release 1.2         this step
+=====================================  ==================  ==================
+trunk wire below M6, detailed route    37.9 um, 13 nets    22.3 um, 12 nets
+pieces under 1 um, detailed route      1,659, 171.8 um     1,655, 170.7 um
+detailed route                         0 violations        0 violations
+SS setup, FF hold, detailed route      +40.0, -0.9 ps      +40.0, -0.9 ps
+trunk wire below M6, after the ECO     37.9 um             ECO_PENDING
+SS setup, FF hold, after the ECO       +31.8, +7.4 ps      ECO_PENDING
+=====================================  ==================  ==================
+
+Not run
+-------
+
+The channel's route with the step (it moves 2 via guides there), a make
+run of either level, and sign-off. The crossing path's recovery and the
+M7 columns under the M9 straps, where eight nets cross the supply pairs
+on M5 or M3, are the next steps and were not tried.
