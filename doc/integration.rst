@@ -94,22 +94,31 @@ insertion delay, so the chip's clock tree must balance against it:
 =========  ==================  ==================  ==================
 clock      SS (min to max)     TT (min to max)     FF (min to max)
 =========  ==================  ==================  ==================
-clk_dsp    146.8 to 154.6 ps   111.9 to 119.2 ps   91.8 to 98.7 ps
+clk_dsp    336.9 to 432.3 ps   254.6 to 336.4 ps   206.9 to 282.4 ps
 clk_reg    108.9 to 128.4 ps   82.6 to 97.5 ps     67.5 to 80.0 ps
 =========  ==================  ==================  ==================
 
 These figures are the rising-edge clock-tree paths
-(min_clock_tree_path and max_clock_tree_path) of the functional models
-that ``make DESIGN=bwl_top handoff`` wrote in release 1.2
-(runs/release_1_2.rst); falling edges are up to 20 ps later at SS.
-Release 1.1's models gave clk_dsp 125 to 416 ps at SS, 95 to 326 ps at TT
-and 79 to 275 ps at FF, and clk_reg about the same as now. Sign-off reads a
-mean clk_dsp arrival of 400 ps at SS at the top's port registers (top
-sign-off 9, release 1.2; 394 ps in release 1.1), so release 1.2's clk_dsp
-maximum of 154.6 ps does not describe the tree to those registers. Why
-the model writer now gives these paths was not read; until it is, balance
-a chip's clk_dsp against sign-off's arrival, not against the model's
-clock-tree paths. Both resets are asynchronous active-low pins that are
+(min_clock_tree_path and max_clock_tree_path) of the models, the same in
+both modes, without derating. They span every register of the block: the
+top's own, and those inside the four partitions, each counted at its
+partition's clock pin plus the partition model's own clock-tree path
+(190.0 to 277.7 ps at SS). The table is from the hand-off writer of
+commit 7379d74, run on release 1.2's routed databases; ``make handoff`` checks
+every model against the routed level (scripts/handoff_models.tcl, 5 ps)
+and stops when one differs.
+
+Without derating, the top's own registers see clk_dsp at 367.4 to
+413.7 ps at SS, and sign-off, with its 5% derating and the driving cell,
+reads a mean arrival of 400 ps at the top's port registers (top sign-off
+9, release 1.2). The least arrival lies at a partition's first registers
+and the greatest at an SRAM clock pin inside a partition. Release 1.2's
+models gave clk_dsp only 146.8 to 154.6 ps at SS: the model writer took the
+partitions' clock pins for sinks and wrote the arrival at those pins
+without the partition's own tree, so those models must not be used to
+balance a chip.
+
+Both resets are asynchronous active-low pins that are
 synchronized inside, and each domain can be reset alone.
 
 Port timing
