@@ -182,8 +182,9 @@ if {$start eq "eco"} {
   # two hold cells each, and a tree that moved 16 ps between the global
   # route's estimate and extraction left them at -13.3 ps. Pin swaps and
   # buffer removal are left out, since the ECO reroutes only the nets of new
-  # and resized cells.
-  repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  # and resized cells. With a margin of 2 ps the hold repair that follows
+  # left 0.8 ps, so the margin is the global route's 5 ps.
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin [hold_margin]
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
