@@ -93,31 +93,31 @@ The other twelve nets (21.9 um)
 Each piece of 1 um or more, with the pins within 1.5 um of it and the
 supply shapes within 0.3 um, read from the final database:
 
-======================================  =========  =====================================================
-net                                     piece      ends and neighbours
-======================================  =========  =====================================================
-net8738 (west-edge wire repeater)       M5 1.24,   M7 column at x 3.66 under the VSS M9 strap, crossing
-                                        1.18, 1.05 the pairs at y 92.7, 98.1 and 168.3 um
-clknet_3_3_1_clk_dsp_regs               M5 1.11    same column, across the pair at y 60.3 um
-clknet_4_10__leaf_clk_dsp_regs          M5 2.12    M7 column at x 381.0 under the VDD M9 strap, across the
-                                                   pair at y 22.5 um to an input 0.9 um above it
-clknet_4_14__leaf_clk_dsp_regs_split1   M5 1.11,   across the pairs at y 152.1 and 168.3 um, one to an
-                                        1.12       input 0.3 um above the pair
-clknet_3_0_1_clk_dsp_regs               M5 1.22    across the pair at y 22.5 um to an input 0.3 um above
-                                                   it, beside a VSS stack's M7 pad (x 356.78 to 357.30)
-                                                   and a reserved stripe (x 358.13)
-clknet_4_0__leaf_clk_dsp_regs           M5 1.00    the driver's output 0.13 um below the pair at y 22.5
-                                                   um, under a reserved stripe (x 332.53 to 333.87)
-clknet_4_3__leaf_clk_dsp_regs_split1    M3 2.27    two inputs in one column (x 387.36), across the pair
-                                                   at y 49.5 um
-clknet_4_0__leaf_clk_dsp_regs_split3    M3 2.54    the driver and an input, across the pair at y 17.1 um
-clknet_4_8__leaf_clk_dsp_regs_split2    M3 2.27    two inputs in one column (x 416.03), 0.24 um from a
-                                                   reserved stripe
-clknet_4_14__leaf_clk_dsp_regs_split2   M3 1.16    the driver and two inputs within 1.5 um
-clknet_2_2_0_clk_reg                    M3 1.37    two inputs in one column (x 125.4), 0.24 um from an M5
-                                                   strap
-clknet_4_8__leaf_clk_dsp_regs_split4    M2 1.17    the driver's output to an input beside it
-======================================  =========  =====================================================
+======================================  ===========  =====================================================
+net                                     piece        ends and neighbours
+======================================  ===========  =====================================================
+net8738 (west-edge wire repeater)       M5 1.24,     M7 column at x 3.66 under the VSS M9 strap, crossing
+                                        1.18, 1.05   the pairs at y 92.7, 98.1 and 168.3 um
+clknet_3_3_1_clk_dsp_regs               M5 1.11      same column, across the pair at y 60.3 um
+clknet_4_10__leaf_clk_dsp_regs          M5 2.12      M7 column at x 381.0 under the VDD M9 strap, across the
+                                                     pair at y 22.5 um to an input 0.9 um above it
+clknet_4_14__leaf_clk_dsp_regs_split1   M5 1.11,     across the pairs at y 152.1 and 168.3 um, one to an
+                                        1.12         input 0.3 um above the pair
+clknet_3_0_1_clk_dsp_regs               M5 1.22      across the pair at y 22.5 um to an input 0.3 um above
+                                                     it, beside a VSS stack's M7 pad (x 356.78 to 357.30)
+                                                     and a reserved stripe (x 358.13)
+clknet_4_0__leaf_clk_dsp_regs           M5 1.00      the driver's output 0.13 um below the pair at y 22.5
+                                                     um, under a reserved stripe (x 332.53 to 333.87)
+clknet_4_3__leaf_clk_dsp_regs_split1    M3 2.27      two inputs in one column (x 387.36), across the pair
+                                                     at y 49.5 um
+clknet_4_0__leaf_clk_dsp_regs_split3    M3 2.54      the driver and an input, across the pair at y 17.1 um
+clknet_4_8__leaf_clk_dsp_regs_split2    M3 2.27      two inputs in one column (x 416.03), 0.24 um from a
+                                                     reserved stripe
+clknet_4_14__leaf_clk_dsp_regs_split2   M3 1.16      the driver and two inputs within 1.5 um
+clknet_2_2_0_clk_reg                    M3 1.37      two inputs in one column (x 125.4), 0.24 um from an M5
+                                                     strap
+clknet_4_8__leaf_clk_dsp_regs_split4    M2 1.17      the driver's output to an input beside it
+======================================  ===========  =====================================================
 
 Two classes. Eight nets, 16.0 um, cross an M6 supply pair with a vertical
 piece on M5 or M3. Where the column is under an M9 strap (net8738,
@@ -154,8 +154,9 @@ Result
 ------
 
 From a copy of the release run's top global route (5_1_grt.odb),
-``START=detail`` flow/route.tcl, then flow/finish.tcl, in this worktree's
-build folder::
+``START=detail`` flow/route.tcl, then flow/finish.tcl, and then, as make
+does when hold misses, ``START=eco`` flow/route.tcl and flow/finish.tcl
+again, in this worktree's build folder::
 
   trunk guides moved off supply rows: 7 guides in 2 nets, 0 without a clear row nearby
   trunk pins of clock buffers in supply rows: 0
@@ -165,12 +166,19 @@ build folder::
   12 trunk nets, longest: {net8738 3.8} {clknet_4_0__leaf_clk_dsp_regs_split3 2.5} ...
   final slow: setup wns 40.0 ps tns 0.0 ps, hold wns 13.3 ps tns 0.0 ps
   final fast: setup wns 330.9 ps tns 0.0 ps, hold wns -0.9 ps tns -0.9 ps
+  eco: 70 new cells, 138 nets split, 5766 wires removed
+  [INFO DRT-0199]   Number of violations = 0.
+  clock trunk wire below M6/M7 (um), 559 nets                22.3      0  FAIL
+  final slow: setup wns 31.7 ps tns 0.0 ps, hold wns 21.4 ps tns 0.0 ps
+  final fast: setup wns 331.3 ps tns 0.0 ps, hold wns 7.3 ps tns 0.0 ps
 
 clknet_3_7_1_clk_dsp_regs now runs on M6 at y 195.216 um from x 364.7 to
 385.2 um, below the pair, with no piece below M6. The other pieces are
 release 1.2's but one: net8738's via landing moved down a row, and its M5
 piece there grew from 1.18 to 1.56 um, since the M7 pad still blocks that
-column.
+column. The ECO kept the trunk wires as in release 1.2 (152 trunk nets near
+its new cells) and added none; its worst setup path is the same crossing
+through the BUFx2 wire11126, 0.1 ps lower.
 
 The route's session read flow/route.tcl as it went: two comment lines
 added to the file during the run ended it with ``invalid command name
@@ -183,14 +191,18 @@ trunk wire below M6, detailed route    37.9 um, 13 nets    22.3 um, 12 nets
 pieces under 1 um, detailed route      1,659, 171.8 um     1,655, 170.7 um
 detailed route                         0 violations        0 violations
 SS setup, FF hold, detailed route      +40.0, -0.9 ps      +40.0, -0.9 ps
-trunk wire below M6, after the ECO     37.9 um             ECO_PENDING
-SS setup, FF hold, after the ECO       +31.8, +7.4 ps      ECO_PENDING
+trunk wire below M6, after the ECO     37.9 um, 13 nets    22.3 um, 12 nets
+pieces under 1 um, after the ECO       1,659, 171.8 um     1,655, 170.7 um
+SS setup, FF hold, after the ECO       +31.8, +7.4 ps      +31.7, +7.3 ps
 =====================================  ==================  ==================
 
 Not run
 -------
 
 The channel's route with the step (it moves 2 via guides there), a make
-run of either level, and sign-off. The crossing path's recovery and the
-M7 columns under the M9 straps, where eight nets cross the supply pairs
-on M5 or M3, are the next steps and were not tried.
+run of either level, and sign-off. The release run's own figures were read
+again with the rule report on its 5_2_route.odb and 6_final.odb (37.9 um,
+1,659 pieces, 171.8 um, both). The crossing path's recovery, and the eight
+nets that cross a supply pair below M6 (three of them in M7 columns that a
+pair's via stack closes with its pad), are the next steps and were not
+tried.
