@@ -471,3 +471,63 @@ covers it.
      - Both say so, and that a build repeats a recorded one exactly only
        at 8 router threads.
      - flow/route.tcl, README (Commands)
+
+Review of release 1.2
+---------------------
+
+Three findings of the review of release 1.2, each with the record that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 32 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The top's functional models gave clk_dsp a clock-tree path of
+       146.8 to 154.6 ps at SS, where sign-off reads a mean arrival of
+       400 ps at the top's port registers; a chip balanced against them
+       would be 250 ps off.
+     - serious
+     - The cause is read: write_timing_model took the partitions' clock
+       pins for sinks and wrote the arrival there without the partitions'
+       own trees. The writer now writes the least and greatest arrival at
+       every register of the level, a partition counted at its pin plus
+       its view's clock-tree path, and ``make handoff`` checks every
+       model's clock-tree paths and port arcs against the routed level
+       within 5 ps. The partition's views no longer carry clock-to-output
+       arcs up to 15.9 ps late.
+     - runs/handoff_models_1.rst: clk_dsp 336.85 to 432.29 ps at SS on
+       release 1.2's databases, all twelve models passing; the check fails
+       on release 1.2's model (146.85 against 336.85 ps). Release 1.3's
+       own models are not yet written
+   * - H2
+     - The top's release 1.2 manifest reads "with local changes", because
+       the channel's record run had rewritten runs/signoff.csv in the same
+       checkout.
+     - minor
+     - scripts/release.sh runs the hand-off of both levels from the
+       unchanged checkout before any record run, fails when a manifest
+       reads local changes, and runs the record and release runs in a
+       checkout of their own outside the build folder.
+     - scripts/release.sh; not yet run for a release
+   * - H3
+     - The top's worst setup path of release 1.2 (+31.8 ps at SS, against
+       +45.1 ps in release 1.1) was not read.
+     - minor
+     - The path is read: a clk_reg to clk_dsp crossing under its 909 ps
+       maximum delay, which met by +121.7 ps before the ECO. The ECO's
+       long-wire repair put a BUFx2 at the head of a 99 um net that a
+       BUFx16f had driven, 90 ps more on the path. The clk_dsp path that
+       set release 1.1's figure reads +37.2 ps after the ECO. The ECO now
+       repairs setup after its electrical repair, but it does not act on
+       this path: the new buffer's net has no parasitics until extraction
+       (EST-0027), and the path reads above the 5 ps margin there. A
+       buffer as strong as the driver before it would recover the 90 ps;
+       it was not tried.
+     - runs/trunk_wire_7.rst (worst setup path at SS); a copy of the top
+       with the ECO's setup step read "No setup violations found"

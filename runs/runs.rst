@@ -819,3 +819,53 @@ cell area. Each run has its record in this folder.
      -
      -
      - release_1_2.rst
+   * - channel trial C1
+     - bwl_channel
+     - clock gates by row, from release 1.2's placed channel: routed and ECO (hold only); trunk wire 32.5 um before and after the ECO
+     - -13.3
+     - -76.3
+     - +3.2
+     - 0
+     - 0
+     -
+     - trunk_wire_7.rst
+   * - channel trial C1b
+     - bwl_channel
+     - C1's route, ECO with setup repair at a 2 ps margin (17 VT swaps); trunk wire 32.5 um
+     - +0.8
+     - 0
+     - +3.9
+     -
+     - 0
+     -
+     - trunk_wire_7.rst
+   * - channel trial C2
+     - bwl_channel
+     - one trunk per row, detailed route from release 1.2's global route; trunk wire 60.4 um
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - trunk_wire_7.rst
+   * - top trial, supply rows
+     - bwl_top
+     - trunk guides off supply rows, detailed route and ECO from release 1.2's global route; trunk wire 22.3 um before and after the ECO
+     - +31.7
+     - 0
+     - +7.3
+     -
+     - 0
+     -
+     - trunk_wire_7.rst
+   * - hand-off models 1
+     - both
+     - fixed model writer and model check on release 1.2's databases; 12 models pass, release 1.2's top model fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_models_1.rst

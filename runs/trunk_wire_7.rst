@@ -1,18 +1,31 @@
-Clock-trunk wire: the top's net under the supply pair, and the top's worst setup path
-=====================================================================================
+Clock-trunk wire: supply rows, clock gates by row, one trunk per row
+=====================================================================
 
-Release 1.2 (commit 7339e5e, runs/release_1_2.rst) reads 37.9 um of
-clock-trunk wire below M6 at the top, before and after its ECO, 16.0 um of
-it on clknet_3_7_1_clk_dsp_regs under the M6 supply pair at y 195.309 to
-195.981 um. This record reads that net and the other twelve from the
-release run's top databases (4_cts, 5_1_grt, 5_2_route, 6_final), and the
-top's worst setup path from its final database and sign-off reports. It
-then routes a copy of the release run's global route with one new step and
-reads the result. Trunk figures are from the rule report
-(scripts/rule_report.tcl), timing from flow/finish.tcl.
+Release 1.2 (commit 7339e5e, runs/release_1_2.rst) reads 40.4 um of
+clock-trunk wire below M5 in the channel and 37.9 um below M6 at the top,
+before and after each ECO, against zero. This record reads the top's
+longest net, the other twelve and the top's worst setup path from the
+release run's databases, and then tries one step at the top and three in
+the channel, each on a copy of the release run's databases. Trunk figures
+are from the rule report (scripts/rule_report.tcl) of the database named,
+slacks from flow/route.tcl and flow/finish.tcl.
+
+=======================================  ==================  ==================  ==========
+step                                     channel, below M5   top, below M6       taken
+=======================================  ==================  ==================  ==========
+release 1.2, routed and after the ECO    40.4 um, 23 nets    37.9 um, 13 nets
+trunk guides off supply rows             no guide moved      22.3 um, 12 nets    yes
+                                         (C3)
+clock gates by row, with the ECO's       32.5 um, 19 nets    not applicable      yes
+setup repair (C1, C1b)                                       (no clock gate)
+one trunk per row (C2)                   60.4 um, 35 nets    not run             no
+=======================================  ==================  ==================  ==========
+
+Top
+---
 
 Worst setup path at SS
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's func SS setup report and flow/finish.tcl agree: the worst
 path is a crossing from clk_reg to clk_dsp, under the SDC's ``set_max_delay
@@ -58,12 +71,17 @@ clock arrives 16.0 ps earlier (357.4 against 373.4 ps), its data arrive
 9.2 ps later, with a hold buffer (hold10100, HB4xp67, 127.6 ps) behind the launch
 register, and its reconvergence pessimism gives back 18.7 ps (32.1 against
 13.4 ps). So the fall to +31.8 ps is the ECO's buffer; without it the top
-would read about +37 ps. A buffer as strong as the one before it, or a
-setup repair after the ECO's electrical repair, would take back most of
-the 90 ps; neither was run.
+would read about +37 ps. A buffer as strong as the one before it would
+take back most of the 90 ps; it was not tried. The setup repair that the
+ECO now runs after its electrical repair (flow/route.tcl) does not act
+here: on a copy of the routed top with the supply-row step below, it
+read ``[INFO RSZ-0098] No setup violations found``, since the new
+buffer's net has no parasitics until extraction (``[WARNING EST-0027] no
+estimated parasitics. Using wire load models.``) and the path then reads
+above the 5 ps margin. That copy's ECO was stopped in its detailed route.
 
 Why clknet_3_7_1_clk_dsp_regs ran under the pair
-------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The driver clkbuf_3_7_1_clk_dsp_regs stands at x 372.7, y 155.5 um, and its
 eleven loads are clock buffers in the east strip and the channel above the
@@ -88,7 +106,7 @@ on M6 on the next row's track at y 196.112 um, and a 1.7 um M5 piece down
 to the partition's corner.
 
 The other twelve nets (21.9 um)
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each piece of 1 um or more, with the pins within 1.5 um of it and the
 supply shapes within 0.3 um, read from the final database:
@@ -128,7 +146,7 @@ at a pin 0.07 to 0.9 um from a pair. Four nets, 6.0 um, join pins that stand in 
 column or a cell apart, as runs/trunk_wire_5.rst read in release 1.1.
 
 The step
---------
+~~~~~~~~
 
 flow/supply_rows.tcl, called by flow/route.tcl after the guide move, reads
 the M6 supply straps from the database and widens each by half a wire and
@@ -151,7 +169,7 @@ the detailed router stopped with ``DRT-0229 genGuides_split split_indices
 is empty on M5``; the via guides now move with the M6 ones.
 
 Result
-------
+~~~~~~
 
 From a copy of the release run's top global route (5_1_grt.odb),
 ``START=detail`` flow/route.tcl, then flow/finish.tcl, and then, as make
@@ -196,8 +214,8 @@ pieces under 1 um, after the ECO       1,659, 171.8 um     1,655, 170.7 um
 SS setup, FF hold, after the ECO       +31.8, +7.4 ps      +31.7, +7.3 ps
 =====================================  ==================  ==================
 
-Not run
--------
+Not run at the top
+~~~~~~~~~~~~~~~~~~
 
 The channel's route with the step (it moves 2 via guides there), a make
 run of either level, and sign-off. The release run's own figures were read
@@ -206,3 +224,135 @@ again with the rule report on its 5_2_route.odb and 6_final.odb (37.9 um,
 nets that cross a supply pair below M6 (three of them in M7 columns that a
 pair's via stack closes with its pad), are the next steps and were not
 tried.
+
+Channel
+-------
+
+==========================================  ============  ==========  ========  ==========
+trial                                       trunk wire    nets        pieces    taken
+                                            below M5                  < 1 um
+==========================================  ============  ==========  ========  ==========
+release 1.2, routed and after ECO           40.4 um       23          1,954     
+                                                                      264.3 um
+C1, clock gates by row, routed              32.5 um       19          1,882     yes, with
+                                                                      244.4 um  the ECO's
+                                                                                setup step
+C1, after its ECO                           32.5 um       19          1,882     
+                                                                      244.4 um
+C2, one trunk per row, routed               60.4 um       35          1,967     no
+                                                                      275.4 um
+C3, the top's supply-row move               no guide      \-          \-        no effect
+                                            moved
+==========================================  ============  ==========  ========  ==========
+
+C1: clock gates by row
+~~~~~~~~~~~~~~~~~~~~~~
+
+The octave decimator's eight window gates gate registers that are
+interleaved over x 43 to 114 um and y 13 to 32 um, so the centres of their
+registers all lie near (72, 23.8) um. flow/gate_rows.tcl now moves each
+clock gate that gates 24 registers or more, before the tree is built, to
+the centre of its registers, in a cell row of its own: clear of the
+supply wires of the horizontal trunk layer by 0.6 um, and 1.2 um (two
+global-route cells) from any other gate whose registers overlap its own in
+x. Larger trees choose first. After the tree, each gate's root buffer
+abuts the gate on the east, so the gate's output net joins two pins
+0.04 um apart, and both are held through the clock-pin steps. The step
+found 25 gates; the window gates went to rows at y 18.90, 20.25, 21.60,
+24.03, 25.38, 26.73, 29.43 and 30.78 um, and the octave interpolator's
+chain and pair gates likewise::
+
+  clock gate u_octave_decimator/g_window\[0\].u_window_gate.u_icg: 128 registers, at (68.796, 24.030)
+  clock gate u_octave_decimator/g_window\[7\].u_window_gate.u_icg: 128 registers, at (71.442, 30.780)
+  clock gates placed by row: 25 of 25
+  clock gate roots abutted: 25
+
+From the tree on, the flow ran as in release 1.2. The guide lift had
+less to do (16 segments, 62.7 um, in 7 nets, against 38 segments, 168.7 um,
+in 11 nets), and the routed channel read 32.5 um in 19 nets, its longest
+piece 4.4 um on the root of window 7 (M4 at y 23.66 um, x 59.1 to 63.6 um),
+where that trunk comes down from its gate's row to the level buffers that
+the tree put just above the M6 supply pair at y 22.5 to 23.2 um. Its ECO
+kept the trunk wires (32.5 um after it).
+
+=====================  ==============  ==============
+slack, ps              release 1.2     C1
+=====================  ==============  ==============
+tree, SS setup         -9.7            -3.1
+tree, FF hold          +3.2            -1.7
+global route, SS       -1.6            +0.7
+setup after repair
+routed, SS setup       +4.8            -14.4
+routed, FF hold        -9.3            -13.0
+after ECO, SS setup    +5.8            -13.3
+after ECO, FF hold     +3.9            +3.2
+=====================  ==============  ==============
+
+C1 missed setup on 17 partition input paths (in_data to in_data_q), each
+with two HB4xp67 hold cells and a BUFx2 input buffer. Between the global
+route's estimate and extraction, the capture registers' clock moved 16 ps
+earlier against the reference register (-18.4 ps to -34.0 ps at SS), where
+release 1.2's moved the other way::
+
+  in_data[21] (in)                          851.4
+  hold2455/Y (HB4xp67_ASAP7_75t_R)   132.7   984.1
+  input2055/Y (BUFx2_ASAP7_75t_L)     40.8  1024.9
+  hold2456/Y (HB4xp67_ASAP7_75t_R)   119.7  1144.6
+  clock network delay (propagated)   267.9  (launch reference 297.7)
+                                     -14.4   slack (VIOLATED)
+
+The ECO repaired hold only, so setup stayed at -13.3 ps. The ECO now
+repairs setup before hold on the extracted parasitics (flow/route.tcl,
+START=eco), without pin swaps, buffer removal or cloning, since it reroutes
+only the nets of new and resized cells, and make runs it on a setup miss
+at SS too. On a copy of C1's routed channel (C1b) it swapped the threshold
+flavour of the 17 input buffers and reached +3.0 ps before the hold
+repair, which then inserted 58 hold buffers.
+
+C2: one trunk per row
+~~~~~~~~~~~~~~~~~~~~~
+
+A guide cannot name a track: the detailed router takes a guide as the
+cells it covers, 0.57 um or nine M6 tracks high. The nearest form of
+"one track per trunk along a row" that guides can give is one trunk per
+global-route row. ``separate_trunk_rows`` (flow/guide_move.tcl, switched on
+by TRUNK_ROWS for flow/route.tcl; the flow does not use it) takes the M6
+trunk segments longest first, keeps a segment in its row where no other
+trunk net runs over its span, and otherwise moves it to the nearest row
+within four, on the side of its net's pins, that is clear of other trunks
+and has a free track, with M5 bridges at its ends. From release 1.2's
+global route (START=detail) it found 282 of 615 segments sharing a row,
+moved 198 and left 84::
+
+  trunk rows: 615 segments on M6, 282 sharing a row with another trunk, 198 moved, 84 left
+
+The detailed route ended with 0 violations and 60.4 um of trunk wire in
+35 nets (M4 29 pieces, M3 8, M2 2), against 40.4 um. The bridges add
+vertical pieces at every moved segment's ends, and the longest pieces now
+lie at the octave interpolator's chain and pair gates (3.8 and 3.6 um).
+The step raises the figure and is left out.
+
+C3: the top's supply-row move in the channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's step (above) moves a trunk guide whose row has no M6 track
+clear of a supply strap by the strap's own spacing. On release 1.2's global
+route of the channel it moves 2 via guides of one net; on C1's it moved
+none, and no trunk pin of a clock buffer lies in such a row::
+
+  trunk guides moved off supply rows: 0 guides in 0 nets, 0 without a clear row nearby
+  pins in supply rows: 0
+
+The channel's M6 pairs (0.672 um with their gap) never cover a whole
+0.57 um row, so its pieces beside the pairs have another cause, and no
+route ran for this trial.
+
+What is left in the channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of C1's 32.5 um, most pieces lie within 1 um north of an M6 supply pair
+(y 23.1 to 23.7 um and 17.7 to 18.7 um). The tree puts many trunk-fed
+buffers there: of the channel's 861 trunk pins, 174 lie under a supply
+wire or in the cell row just south of one, against 26 to 65 in each
+of the other rows within 2.4 um of a wire. Why the pins gather there, and whether the
+straight-stack step of flow/clock_pins.tcl pushes them there, was not read.

@@ -26,10 +26,10 @@ partition input falls below it.
 - Not signed off: the top `bwl_top`. It passes 28 checks, fails none, and
   is OPEN on two rows of `signoff/pending` that start with `tool:` (IR
   drop and DRC, see below), tried again with signoff 1.6d.
-- Open in the hand-off: the top's functional models give clk_dsp a
-  clock-tree path of 146.8 to 154.6 ps at SS, where sign-off reads a mean
-  arrival of 400 ps at the port registers and release 1.1's models gave
-  125 to 416 ps; the cause is not read (doc/integration.rst).
+- Open in the hand-off: release 1.2's top functional models give clk_dsp
+  a clock-tree path of 146.8 to 154.6 ps at SS, which is the arrival at
+  the partitions' clock pins without the partitions' own trees. They must
+  not be used to balance a chip; the writer is fixed on main (below).
 - Not met: the rule report's clock-trunk wire below the trunk layers.
   The channel reads 40.4 um after its detailed route and 40.4 um after its
   ECO (release 1.1: 54.1 and 74.2 um); the top reads 37.9 and 37.9 um
@@ -55,6 +55,23 @@ the margin is 1.4 ps. The least arrival has fallen with each lower budget
 partition's views, and the margin is not stable from build to build
 (runs/input_budget_2.rst). The 10 ps budget puts two hold cells on the
 partition's input paths, which now set its worst setup (+5.8 ps at SS).
+
+**Since release 1.2**, on main and not yet released:
+
+- The hand-off models' clock-tree paths span every register of the
+  block, partitions included (clk_dsp 336.9 to 432.3 ps at SS on release
+  1.2's databases), and `make handoff` checks every model's clock-tree
+  paths and port arcs against the routed level within 5 ps
+  (scripts/handoff_models.tcl). The partition's views no longer carry
+  clock-to-output arcs up to 15.9 ps late.
+- Clock gates are placed by row, the ECO repairs setup as well as hold,
+  and trunk guides move off rows that an M6 supply pair covers. On copies
+  of release 1.2's databases these took the channel's routed trunk wire
+  from 40.4 to 32.5 um and the top's from 37.9 to 22.3 um
+  (runs/trunk_wire_7.rst). No full build has run with them yet.
+- `scripts/release.sh` runs a release in order: `make signoff` from an
+  empty build folder, the hand-off of both levels from the unchanged
+  checkout, then the record and release runs in a checkout of their own.
 
 **RTL freeze** is declared at commit cdca366, with the die outline of
 440.208 x 220.050 um and the partition outline of 375.192 x 32.940 um. From
