@@ -869,3 +869,13 @@ cell area. Each run has its record in this folder.
      -
      -
      - handoff_models_1.rst
+   * - channel trial C1c
+     - bwl_channel
+     - C1's route, ECO with setup repair at the flow's 5 ps margin (23 VT swaps); trunk wire 32.5 um
+     - +1.6
+     - 0
+     - +4.0
+     -
+     - 0
+     -
+     - trunk_wire_7.rst

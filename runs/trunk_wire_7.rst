@@ -17,7 +17,7 @@ release 1.2, routed and after the ECO    40.4 um, 23 nets    37.9 um, 13 nets
 trunk guides off supply rows             no guide moved      22.3 um, 12 nets    yes
                                          (C3)
 clock gates by row, with the ECO's       32.5 um, 19 nets    not applicable      yes
-setup repair (C1, C1b)                                       (no clock gate)
+setup repair (C1, C1b, C1c)                                  (no clock gate)
 one trunk per row (C2)                   60.4 um, 35 nets    not run             no
 =======================================  ==================  ==================  ==========
 
@@ -305,9 +305,25 @@ The ECO repaired hold only, so setup stayed at -13.3 ps. The ECO now
 repairs setup before hold on the extracted parasitics (flow/route.tcl,
 START=eco), without pin swaps, buffer removal or cloning, since it reroutes
 only the nets of new and resized cells, and make runs it on a setup miss
-at SS too. On a copy of C1's routed channel (C1b) it swapped the threshold
-flavour of the 17 input buffers and reached +3.0 ps before the hold
-repair, which then inserted 58 hold buffers.
+at SS too. On copies of C1's routed channel it swapped the threshold flavour of
+the input buffers, and the hold repair that follows inserted 58 hold
+buffers each time:
+
+==================================  ==============  ==============
+ECO on C1's routed channel          C1b, 2 ps       C1c, 5 ps
+                                    setup margin    setup margin
+==================================  ==============  ==============
+threshold swaps                     17              23
+SS setup after the setup repair     +3.0 ps         +5.0 ps
+SS setup after the ECO              +0.8 ps         +1.6 ps
+FF hold after the ECO               +3.9 ps         +4.0 ps
+trunk wire below M5 after the ECO   32.5 um         32.5 um
+==================================  ==============  ==============
+
+The flow takes the 5 ps margin of the global route's setup repair. The
+hold repair and the reroute of the new cells' nets give back 3.4 ps, so
+the channel's setup margin is thinner than release 1.2's +5.8 ps, and its
+worst path is still an in_data input path (in_data[47], +1.6 ps).
 
 C2: one trunk per row
 ~~~~~~~~~~~~~~~~~~~~~

@@ -68,7 +68,9 @@ partition's input paths, which now set its worst setup (+5.8 ps at SS).
   and trunk guides move off rows that an M6 supply pair covers. On copies
   of release 1.2's databases these took the channel's routed trunk wire
   from 40.4 to 32.5 um and the top's from 37.9 to 22.3 um
-  (runs/trunk_wire_7.rst). No full build has run with them yet.
+  (runs/trunk_wire_7.rst), with the channel's setup at +1.6 ps at SS
+  after its ECO (release 1.2: +5.8 ps). No full build has run with them
+  yet.
 - `scripts/release.sh` runs a release in order: `make signoff` from an
   empty build folder, the hand-off of both levels from the unchanged
   checkout, then the record and release runs in a checkout of their own.
