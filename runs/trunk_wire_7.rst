@@ -367,8 +367,11 @@ What is left in the channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Of C1's 32.5 um, most pieces lie within 1 um north of an M6 supply pair
-(y 23.1 to 23.7 um and 17.7 to 18.7 um). The tree puts many trunk-fed
-buffers there: of the channel's 861 trunk pins, 174 lie under a supply
-wire or in the cell row just south of one, against 26 to 65 in each
-of the other rows within 2.4 um of a wire. Why the pins gather there, and whether the
-straight-stack step of flow/clock_pins.tcl pushes them there, was not read.
+(y 23.1 to 23.7 um and 17.7 to 18.7 um). The trunk pins are not denser
+there than elsewhere: 172 of the channel's 861 trunk pins lie under an M6
+supply wire or within one cell row of it after the tree (148 under or
+north, 24 south), and 174 after the straight-stack step (90 and 84), about
+38 per cell row of that band, against 24 to 59 in each other row within
+2.2 um. The step moves pins from under a pair to the row south of it, and
+adds none near the pairs. The cause of the pieces north of the pairs was
+not read.
