@@ -165,7 +165,8 @@ in for each:
 | `make ci` | sign-off of lock, design, bench, coverage and mutants; model self-test; channel through placement with the floorplan check; early sign-off of both levels |
 | `make top` | the channel to its routed views, then the top through placement |
 | `make DESIGN=bwl_top BLOCK_SOURCE=placed place` | the top placed from the channel's placed abstract, for an early look; its clock tree needs the routed views |
-| `make DESIGN=<level> handoff` | the level's hand-off views in `build/handoff/<level>/` with a manifest that gives each view's SHA-256 (fails while the rule report fails, after writing every file) |
+| `make DESIGN=<level> handoff` | the level's hand-off views in `build/handoff/<level>/` with a manifest that gives each view's SHA-256, after checking each timing model against the routed level (fails while the rule report fails, after writing every file) |
+| `scripts/release.sh` | a release of the checked-out commit: `make signoff` from an empty build folder, the hand-off of both levels, then the record and release runs of both levels in a checkout of their own |
 | `signoff run signoff/<level>.toml --release` | the sign-off with the release bars, under which an open item fails |
 | `make DESIGN=<level> picture` | the routed level's picture in its reports folder; `runs/bwl_top_routed.png` is the top's, scaled to 800 pixels with ImageMagick's `convert -resize 800x` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's own checks |
