@@ -307,6 +307,7 @@ if {$start ne "eco"} {
   # Off rows that an M6 supply pair covers: the top's longest trunk piece ran
   # 16 um on M4 under a pair, in a guide row that the move took as free
   move_trunk_guides_off_supply_rows $trunk_layer $::env(MAX_ROUTING_LAYER)
+  move_trunk_guides_off_supply_columns $trunk_layer $::env(MAX_ROUTING_LAYER)
   puts "trunk pins of clock buffers in supply rows: [clock_pins_in_supply_rows M6 1]"
   # A trial's switch: one trunk per row (flow/guide_move.tcl); not used by
   # the flow, since it raised the channel's trunk wire (runs/trunk_wire_7.rst)

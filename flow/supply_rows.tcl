@@ -159,3 +159,152 @@ proc clock_pins_in_supply_rows {layer_name {list 0}} {
   }
   return $covered
 }
+
+# Supply metal of a vertical layer, straps and via pads, widened by half a
+# wire and their spacing: {x1 x2 y1 y2} in database units
+proc supply_column_spans {layer} {
+  set block [ord::get_db_block]
+  set half [expr {[$layer getWidth] / 2}]
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set shapes {}
+        if {![$box isVia]} {
+          if {[$box getTechLayer] eq $layer} {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        } elseif {[$box getBlockVia] ne "NULL"} {
+          lassign [$box getViaXY] x y
+          foreach via_box [[$box getBlockVia] getBoxes] {
+            if {[$via_box getTechLayer] eq $layer} {
+              lappend shapes [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            }
+          }
+        }
+        foreach shape $shapes {
+          lassign $shape x1 y1 x2 y2
+          set keep [expr {$half + [$layer getSpacing [expr {min($x2 - $x1, $y2 - $y1)}]]}]
+          lappend spans [list [expr {$x1 - $keep}] [expr {$x2 + $keep}] $y1 $y2]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
+# Whether a track of the vertical layer in [lo, hi) stays clear of every
+# span that overlaps [from, to] along it
+proc supply_column_has_track {lo hi from to} {
+  lassign $::supply_column_tracks origin step count
+  set first [expr {max(0, int(ceil(double($lo - $origin) / $step)))}]
+  for {set index $first} {$index < $count} {incr index} {
+    set track [expr {$origin + $index * $step}]
+    if {$track >= $hi} {
+      break
+    }
+    set bin [expr {$track / $::supply_column_bin}]
+    set clear 1
+    if {[dict exists $::supply_column_spans $bin]} {
+      foreach span [dict get $::supply_column_spans $bin] {
+        lassign $span x1 x2 y1 y2
+        if {$track > $x1 && $track < $x2 && $y1 < $to && $y2 > $from} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {$clear} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Trunk guides on the top routing layer, where it runs vertically (the
+# top's M7), whose column has no track clear of the supply straps and the
+# pads of the supply via stacks along the guide move to the nearest clear
+# column within 8, with their vias from the layer below and bridges on that
+# layer across both columns at their ends. At the top the M6-M9 stacks of
+# the supply pairs leave an M7 pad 0.516 um wide that fills a 0.57 um
+# column, and three trunks dropped to M5 under the pairs there
+# (runs/trunk_wire_7.rst). Where the vertical trunk layer is the lower one
+# (the channel's M5), pin stacks come up through it, and it is left alone.
+proc move_trunk_guides_off_supply_columns {low high} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set along [$tech findLayer $high]
+  if {[$along getDirection] ne "VERTICAL"} {
+    puts "trunk guides off supply columns: $high is not vertical, nothing to do"
+    return 0
+  }
+  set below [$tech findLayer $low]
+  set xs [[$block findTrackGrid $along] getGridX]
+  set ::supply_column_tracks [list [lindex $xs 0] [expr {[lindex $xs 1] - [lindex $xs 0]}] [llength $xs]]
+  set ::supply_column_bin [um 2]
+  set ::supply_column_spans [dict create]
+  foreach span [supply_column_spans $along] {
+    for {set bin [expr {[lindex $span 0] / $::supply_column_bin}]} {$bin <= [lindex $span 1] / $::supply_column_bin} {incr bin} {
+      dict lappend ::supply_column_spans $bin $span
+    }
+  }
+  set moved 0
+  set stuck 0
+  set nets 0
+  foreach net [trunk_nets] {
+    set net_moved 0
+    foreach guide [$net getGuides] {
+      set via [$guide getViaLayer]
+      if {$via eq "NULL" || $via eq ""} {
+        set via [$guide getLayer]
+      }
+      set landing [expr {[$guide getLayer] eq $below && $via eq $along}]
+      if {[$guide getLayer] ne $along && !$landing} {
+        continue
+      }
+      set box [$guide getBox]
+      lassign [list [$box yMin] [$box xMin] [$box yMax] [$box xMax]] from lo to hi
+      if {[supply_column_has_track $lo $hi $from $to]} {
+        continue
+      }
+      set width [expr {$hi - $lo}]
+      set target {}
+      for {set step 1} {$step <= 8 && $target eq {}} {incr step} {
+        foreach offset [list [expr {-$step * $width}] [expr {$step * $width}]] {
+          set new_lo [expr {$lo + $offset}]
+          set new_hi [expr {$hi + $offset}]
+          if {$new_lo >= [$die xMin] && $new_hi <= [$die xMax] && [supply_column_has_track $new_lo $new_hi $from $to]} {
+            set target [list $new_lo $new_hi]
+            break
+          }
+        }
+      }
+      if {$target eq {}} {
+        incr stuck
+        puts "trunk guide over supply metal without a clear column within 8: [$net getName] at x [format %.2f [microns $lo]] um"
+        continue
+      }
+      lassign $target new_lo new_hi
+      set layer [$guide getLayer]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $new_lo $from $new_hi $to] 0
+      set span_lo [expr {min($lo, $new_lo)}]
+      set span_hi [expr {max($hi, $new_hi)}]
+      set ends [list [list $from [expr {min($to, $from + $width)}]] [list [expr {max($from, $to - $width)}] $to]]
+      foreach end [lsort -unique $ends] {
+        lassign $end e1 e2
+        odb::dbGuide_create $net $below $along [odb::new_Rect $new_lo $e1 $new_hi $e2] 0
+        odb::dbGuide_create $net $below $below [odb::new_Rect $span_lo $e1 $span_hi $e2] 0
+      }
+      incr moved
+      set net_moved 1
+    }
+    incr nets $net_moved
+  }
+  puts "trunk guides moved off supply columns: $moved guides in $nets nets, $stuck without a clear column nearby"
+  return $stuck
+}

@@ -879,3 +879,13 @@ cell area. Each run has its record in this folder.
      - 0
      -
      - trunk_wire_7.rst
+   * - top trial, supply columns
+     - bwl_top
+     - trunk guides off supply rows and off M7 columns closed by supply via pads, detailed route from release 1.2's global route (no ECO); trunk wire 15.2 um
+     - +40.8
+     - 0
+     - -0.9
+     -
+     - 0
+     -
+     - trunk_wire_7.rst

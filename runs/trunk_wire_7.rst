@@ -16,6 +16,7 @@ step                                     channel, below M5   top, below M6      
 release 1.2, routed and after the ECO    40.4 um, 23 nets    37.9 um, 13 nets
 trunk guides off supply rows             no guide moved      22.3 um, 12 nets    yes
                                          (C3)
+and off supply columns (M7 pads)         not applicable      15.2 um, 9 nets     yes
 clock gates by row, with the ECO's       32.5 um, 19 nets    not applicable      yes
 setup repair (C1, C1b, C1c)                                  (no clock gate)
 one trunk per row (C2)                   60.4 um, 35 nets    not run             no
@@ -214,16 +215,56 @@ pieces under 1 um, after the ECO       1,659, 171.8 um     1,655, 170.7 um
 SS setup, FF hold, after the ECO       +31.8, +7.4 ps      +31.7, +7.3 ps
 =====================================  ==================  ==================
 
+Supply columns
+~~~~~~~~~~~~~~
+
+Three of the eight nets that cross a pair below M6 run in M7 columns that
+the pairs' M6-M9 via stacks close with an M7 pad. The guide move counts
+no via as a blocker, and a pad 0.52 um tall never covers a whole guide, so
+it took those columns as free. A second step of flow/supply_rows.tcl, after
+the row step, reads the supply straps and the via pads of the vertical
+top trunk layer (M7 at the top) from the grid's shapes, widens each by
+half a wire and its spacing, and moves a trunk guide on that layer, with
+its vias from M6, whose column has no track clear of every one of them
+along the guide, to the nearest clear column within 8, with M6 bridges at
+its ends. Where the vertical trunk layer is the lower one, as the
+channel's M5, pin stacks come up through it and the step does nothing.
+From the same copy of release 1.2's global route, with both steps::
+
+  trunk guides moved off supply rows: 7 guides in 2 nets, 0 without a clear row nearby
+  trunk guides moved off supply columns: 18 guides in 6 nets, 0 without a clear column nearby
+  [INFO DRT-0199]   Number of violations = 0.
+  clock trunk wire below M6/M7 (um), 559 nets                15.2      0  FAIL
+  trunk pieces under 1 um below M6/M7, left out as pin access and via landings: 1635 pieces, 152.3 um
+  9 trunk nets, longest: {clknet_4_0__leaf_clk_dsp_regs_split3 2.5} {clknet_4_8__leaf_clk_dsp_regs_split2 2.3} ...
+  final slow: setup wns 40.8 ps tns 0.0 ps, hold wns 13.3 ps tns 0.0 ps
+  final fast: setup wns 330.5 ps tns 0.0 ps, hold wns -0.9 ps tns -0.9 ps
+
+=====================================  ==================  ==================
+figure, top, detailed route            rows step           rows and columns
+=====================================  ==================  ==================
+trunk wire below M6                    22.3 um, 12 nets    15.2 um, 9 nets
+pieces under 1 um                      1,655, 170.7 um     1,635, 152.3 um
+by layer                               \-                  M3 5, M5 4, M2 1
+SS setup, FF hold                      +40.0, -0.9 ps      +40.8, -0.9 ps
+=====================================  ==================  ==================
+
+The ten pieces left are release 1.2's of the two classes above: five join
+pins in one column or a cell apart (clknet_4_8__leaf_clk_dsp_regs_split2,
+clknet_4_3__leaf_clk_dsp_regs_split1, clknet_2_2_0_clk_reg and two more),
+and five cross a pair to a pin near it (clknet_4_0__leaf_clk_dsp_regs_split3,
+2.5 um on M3 across the pair at y 17.1 um, the longest). net8738,
+clknet_3_3_1_clk_dsp_regs and clknet_4_10__leaf_clk_dsp_regs, the nets in
+the closed columns, have no piece left. The ECO of this copy was not run; the
+release run's ECO mended the same -0.9 ps of hold.
+
 Not run at the top
 ~~~~~~~~~~~~~~~~~~
 
-The channel's route with the step (it moves 2 via guides there), a make
-run of either level, and sign-off. The release run's own figures were read
-again with the rule report on its 5_2_route.odb and 6_final.odb (37.9 um,
-1,659 pieces, 171.8 um, both). The crossing path's recovery, and the eight
-nets that cross a supply pair below M6 (three of them in M7 columns that a
-pair's via stack closes with its pad), are the next steps and were not
-tried.
+A make run of either level with the steps, and sign-off. The release
+run's own figures were read again with the rule report on its
+5_2_route.odb and 6_final.odb (37.9 um, 1,659 pieces, 171.8 um, both). The
+crossing path's recovery was not tried.
 
 Channel
 -------

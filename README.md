@@ -65,9 +65,10 @@ partition's input paths, which now set its worst setup (+5.8 ps at SS).
   (scripts/handoff_models.tcl). The partition's views no longer carry
   clock-to-output arcs up to 15.9 ps late.
 - Clock gates are placed by row, the ECO repairs setup as well as hold,
-  and trunk guides move off rows that an M6 supply pair covers. On copies
-  of release 1.2's databases these took the channel's routed trunk wire
-  from 40.4 to 32.5 um and the top's from 37.9 to 22.3 um
+  and trunk guides move off rows that an M6 supply pair covers and off M7
+  columns that the supply stacks' pads close. On copies of release 1.2's
+  databases these took the channel's routed trunk wire from 40.4 to
+  32.5 um and the top's from 37.9 to 15.2 um
   (runs/trunk_wire_7.rst), with the channel's setup at +1.6 ps at SS
   after its ECO (release 1.2: +5.8 ps). No full build has run with them
   yet.
