@@ -244,6 +244,23 @@ foreach entry $srams {
     }
   }
   set parent [[$driver findITerm A] getNet]
+  # Two levels above the leaf buffer's input net, while buffers drive it:
+  # hung at the leaf level, the SRAMs took their clock 38 to 85 ps after the
+  # registers that write them at FF, against a hold time of 50 ps, and 325
+  # of their input pins needed hold padding (runs/hold_account_1.rst). Their
+  # input setup slack at SS was 184 ps or more.
+  for {set up 0} {$up < 2} {incr up} {
+    set upper NULL
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {![is_buffer $upper]} {
+      break
+    }
+    set parent [[$upper findITerm A] getNet]
+  }
   set name [string map {\\ {} / _ . _ [ _ ] _} [$inst getName]]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$name]
   set net [odb::dbNet_create $block clknet_sram_$name]
@@ -295,6 +312,10 @@ foreach inst [$block getInsts] {
 }
 puts "upper clock buffers near a macro's halo after legalization: $near"
 
+# Scan chains reordered by clock leaf (flow/scan_reorder.tcl)
+source $::env(FLOW_DIR)/scan_reorder.tcl
+scan_reorder
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -303,6 +324,8 @@ if {[info exists ::env(CLOCK_PAD_BELOW_PS)] && $::env(CLOCK_PAD_BELOW_PS) ne ""}
   source $::env(FLOW_DIR)/clock_pad.tcl
   check_placement
 }
+# Scan inputs joined anew can carry longer wires
+repair_design {*}[repair_design_args]
 report_clock_skew
 save_stage 4_1_cts.odb
 
@@ -313,6 +336,8 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # level's (hold_margin in flow/load.tcl).
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin [hold_margin]
+source $::env(FLOW_DIR)/hold_trim.tcl
+hold_trim [hold_margin]
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement

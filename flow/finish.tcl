@@ -1,5 +1,9 @@
-# Fill, final checks, final database, DEF, netlist and parasitics
+# Fill, final checks, final database, DEF, netlist and parasitics, and
+# threshold recovery on them
 source $::env(FLOW_DIR)/load.tcl
+# Recovery keeps 15 ps of setup slack on every path through a swapped cell:
+# sign-off read the channel's setup 1.3 ps below the flow in release 1.3
+set vt_guard 15
 set reports $::env(REPORTS)
 set design $::env(DESIGN)
 # The hold ECO's database, when it is newer than the detailed route
@@ -50,6 +54,17 @@ foreach scene {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(OUT)/6_final.spef
+}
+
+# Threshold recovery (flow/vt_recover.tcl): the swaps change no wire, so the
+# SPEF stays the layout's, and the database, DEF and netlist are written again
+source $::env(FLOW_DIR)/vt_recover.tcl
+vt_recover $vt_guard
+save_stage 6_final.odb
+write_def $::env(OUT)/6_final.def
+write_verilog -remove_cells [concat $fillers $::env(TAP_CELL)] $::env(OUT)/6_final.v
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(OUT)/6_final.spef
 }

@@ -251,3 +251,13 @@ proc trunk_nets {} {
   }
   return $trunks
 }
+
+# A kit cell of the slow corner's library: with each corner's libraries
+# loaded, a bare name matches a cell in each of them
+proc slow_lib_cell {name} {
+  set cells [get_lib_cells -quiet *_SS_*/$name]
+  if {![llength $cells]} {
+    set cells [get_lib_cells $name]
+  }
+  return [lindex $cells 0]
+}

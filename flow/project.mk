@@ -5,7 +5,7 @@ CI := build/ci
 SIGNOFF := signoff run
 LEVELS := bwl_channel bwl_top
 
-.PHONY: ci ci-function ci-channel ci-top model four-state four-state-netlist scan-sim strap-drop nested-pins placed-ir placed-ir-run
+.PHONY: ci ci-function ci-channel ci-top model four-state four-state-netlist scan-sim strap-drop nested-pins placed-ir placed-ir-run account hold-classes
 
 # Landing check, about 20 minutes with make -j4: function, the channel through
 # placement, and the early sign-off of both levels (the top on its synthesized netlist)
@@ -39,6 +39,18 @@ four-state-netlist:
 scan-sim:
 	scripts/scan_shift.sh
 
+# Cell account of every stage's database of both levels, with sign-off's power
+# by group where the level's sign-off run is in build/signoff (build/account/)
+account:
+	python3 scripts/account.py
+
+# Hold endpoints of the level's tree database before hold repair, below the
+# level's margin at FF, classed by launch and capture (build/account/)
+hold-classes:
+	mkdir -p build/account
+	STAGE_ODB=4_1_cts.odb HOLD_OUT=build/account/$(DESIGN)_hold_classes.tsv $(OPENROAD) scripts/hold_classes.tcl 2>&1 \
+	  | tee build/account/$(DESIGN)_hold_classes.log | grep -A20 '^hold endpoints'
+
 # On the routed databases of both levels; stands in for the top's drop at the
 # partitions (see the tool row in signoff/pending)
 strap-drop:
@@ -66,20 +78,20 @@ placed-ir-run:
 .PHONY: final gds views signoff flat-timing rules
 
 $(OUT)/4_cts.stamp: $(OUT)/3_place.stamp FORCE
-	@scripts/stamp $@ $< flow/cts.tcl flow/gate_rows.tcl flow/clock_pad.tcl flow/clock_pins.tcl flow/load.tcl flow/$(DESIGN).mk $(SDC) $(BLOCK_FILES)
+	@scripts/stamp $@ $< flow/cts.tcl flow/scan_reorder.tcl flow/hold_trim.tcl flow/gate_rows.tcl flow/clock_pad.tcl flow/clock_pins.tcl flow/load.tcl flow/$(DESIGN).mk $(SDC) $(BLOCK_FILES)
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_4_placed.odb
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; false)
 
 $(OUT)/5_route.stamp: $(OUT)/4_cts.stamp FORCE
-	@scripts/stamp $@ $< flow/route.tcl flow/trunk_route.tcl flow/guide_move.tcl flow/supply_rows.tcl $(wildcard flow/$(DESIGN).route.tcl) -- "$(REPAIR_DESIGN_ARGS)" "$(HOLD_MARGIN_PS)"
+	@scripts/stamp $@ $< flow/route.tcl flow/hold_trim.tcl flow/trunk_route.tcl flow/guide_move.tcl flow/supply_rows.tcl $(wildcard flow/$(DESIGN).route.tcl) -- "$(REPAIR_DESIGN_ARGS)" "$(HOLD_MARGIN_PS)"
 
 $(OUT)/5_2_route.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
 	rm -f $(OUT)/5_3_eco.odb
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; false)
 
 $(OUT)/6_final.stamp: $(OUT)/5_route.stamp FORCE
-	@scripts/stamp $@ $< flow/finish.tcl
+	@scripts/stamp $@ $< flow/finish.tcl flow/vt_recover.tcl
 
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_2_route.odb
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; false)

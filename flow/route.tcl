@@ -128,6 +128,8 @@ if {$start eq "global"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin [hold_margin]
+  source $::env(FLOW_DIR)/hold_trim.tcl
+  hold_trim [hold_margin]
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   detailed_placement
   check_placement
