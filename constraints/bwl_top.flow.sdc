@@ -75,6 +75,18 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_cloc
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_reg]
 
+# Partition boundary
+# Flat timing read up to 7 ps less hold across a partition's edge than this
+# level reads on the partition's Liberty view, so the paths into a partition
+# and the registers that partition outputs reach (the lanes' limiter words
+# and the bridge's coefficient replies) carry 7 ps more hold uncertainty than
+# the clock's own.
+set boundary_hold 15
+set partitions [get_cells u_channel*]
+set_clock_uncertainty -hold $boundary_hold [get_pins -of_objects $partitions -filter "name == clk_dsp"]
+set_clock_uncertainty -hold $boundary_hold [get_pins {gen_lane*.u_bypass_select/limiter_word*/CLK
+    u_bridge/coef_ack_q*/CLK u_bridge/coef_err_q*/CLK u_bridge/coef_rdata_q*/CLK}]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

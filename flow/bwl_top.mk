@@ -79,6 +79,7 @@ CLOCK_PAD_BELOW_PS := 25
 # the slew limit, the worst on a 149 um net in the north margin.
 REPAIR_DESIGN_ARGS := -slew_margin 15 -max_wire_length 100
 
-# Hold repaired to 12 ps at the top: flat timing read 7 ps less hold across
-# the partition boundary than the top did on the partition's Liberty.
-HOLD_MARGIN_PS := 12
+# Hold repaired to 5 ps at the top, as in the channel. The 7 ps that flat
+# timing read below the top's own figure across the partition boundary is
+# extra hold uncertainty on the boundary paths (constraints/bwl_top.flow.sdc).
+HOLD_MARGIN_PS := 5
