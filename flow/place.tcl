@@ -8,6 +8,42 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # One tie cell per load, placed by the global placer
 repair_tie_fanout -separation 0 [get_lib_pins */[lindex $::env(TIE_LO) 0]/[lindex $::env(TIE_LO) 1]]
 repair_tie_fanout -separation 0 [get_lib_pins */[lindex $::env(TIE_HI) 0]/[lindex $::env(TIE_HI) 1]]
+
+# One tie cell of each kind per SRAM. The write masks are tied high, and
+# with a tie cell each they took 266 cells in the channel and 512 at the top
+set shared_ties 0
+foreach macro [instances_of fake*] {
+  set kept [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver NULL
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads != 1 || [llength [$net getBTerms]] || ![string match TIE* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set kind [[$driver getMaster] getName]
+    if {![dict exists $kept $kind]} {
+      dict set kept $kind $net
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [dict get $kept $kind]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr shared_ties
+  }
+}
+puts "tie cells removed, one kept per SRAM: $shared_ties"
 puts [format "utilization at the start of placement: %.2f%%" [utilization]]
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
