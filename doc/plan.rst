@@ -1200,7 +1200,9 @@ clock trunks      trunk nets are routed on the two top signal layers of each
                   level (M5 and M6 in the partition, M6 and M7 at the top)
 layers            partitions M1 to M6, top M1 to M7, M8 and M9 power only
 Vt                LVT first (flops and clock buffers), SLVT only in the
-                  partition (27% of its cells at synthesis, at most 32%)
+                  partition (27% of its cells at synthesis, at most 32%);
+                  on the routed database, logic cells with 15 ps of setup
+                  slack to spare are swapped to RVT
 ================  ==============================================================
 
 ``scripts/rule_report.tcl`` measures trunk wire below its layers, padding
@@ -1223,15 +1225,19 @@ The exception is the first two stages of each reset synchronizer, which
 assert asynchronously and stay out of the chains. After the floorplan every
 DFFHQN is swapped for an SDFHx1, and after global placement the flops are
 stitched by location into chains of one clock each, none ending on a
-synchronizer's first stage. SDFH has only an inverting output, so a chain
-inverts at every flop.
+synchronizer's first stage. Once the clock tree is built, each chain is
+reordered so that the flops of one leaf net follow each other, since a
+shift path between two leaves needs hold padding where one within a leaf
+does not. A chain keeps its flops and its first and last flop, so its
+length and its ends stay as stitched. SDFH has only an inverting output, so
+a chain inverts at every flop.
 
 =========  =======  =========  ========================================
 chain      level    clock      flops
 =========  =======  =========  ========================================
 0 to 15    channel  clk_dsp    four per partition, 1,325, 1,325, 1,325
                                and 1,323 flops
-16         top      clk_dsp    3,909
+16,18,19   top      clk_dsp    1,317 to 1,318 flops each
 17         top      clk_reg    155
 =========  =======  =========  ========================================
 
