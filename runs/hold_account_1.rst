@@ -5,9 +5,11 @@ Release 1.3 (commit 574f7e7, whose flow and RTL are those of 0efa154) was
 built again with ``make signoff`` from an empty build folder on a new
 machine. Both levels came out as recorded: channel SIGNOFF PASS with setup
 +0.33 ps at SS and hold +3.98 ps at FF, 38,435 placed cells and 54.83 mW;
-top setup +68.0 ps and hold +4.7 ps in the flow. Every figure below is from
-that build's databases, read by ``make account`` (scripts/account.py with
-scripts/cell_account.tcl) and ``make hold-classes`` (scripts/hold_classes.tcl).
+top SIGNOFF OPEN on its two tool rows with setup +68.0 ps and hold +4.7 ps;
+``make rules`` failed on trunk wire, 32.5 um in the channel and 8.4 um at
+the top. Every figure below is from that build's databases, read by ``make
+account`` (scripts/account.py with scripts/cell_account.tcl) and ``make
+hold-classes`` (scripts/hold_classes.tcl).
 
 Cell account
 ------------
@@ -53,10 +55,24 @@ log lines suggest: in the channel, repair_timing reported "Inserted 1502
 hold buffers" where the database holds 2,568 new HB4xp67 cells. Every hold
 cell is HB4xp67_ASAP7_75t_R, the kit's largest delay cell.
 
-Power by group is sign-off's (workload activity, TT, extracted parasitics).
-The channel's 54.83 mW is 42.85 mW of SRAMs, 3.84 mW of clock tree,
-4.65 mW of registers, 3.49 mW of combinational logic; leakage is 0.91 mW of
-the total.
+Power by group is sign-off's (workload activity, TT, extracted parasitics),
+in mW:
+
+=====================  =======  =======
+group                  channel  top
+=====================  =======  =======
+clock tree             3.84     6.22
+registers              4.65     6.80
+combinational logic    3.49     6.20
+macros                 42.85    279.69
+total                  54.83    298.91
+leakage, in the above  0.91     1.06
+=====================  =======  =======
+
+The top's macros are its eight SRAMs and the four partitions.
+
+The top's sign-off was OPEN on its two tool rows again with signoff 1.6d:
+IR drop 3.15% at u_channel3 and 1,857 M4.W.3 markers.
 
 Hold endpoints by class
 -----------------------

@@ -21,7 +21,7 @@ STAGES = ["2_1_floorplan", "3_4_placed", "4_1_cts", "4_cts", "5_1_grt",
           "5_2_route", "5_3_eco", "6_final"]
 CLASSES = ["flop", "clock_gate", "clock_buf", "hold_buf", "repair_buf", "logic", "tie"]
 POWER = [("clock tree", "clock_power_mw"), ("registers", "sequential_power_mw"),
-         ("combinational logic", "combinational_power_mw"), ("SRAMs", "macro_power_mw"),
+         ("combinational logic", "combinational_power_mw"), ("macros (SRAMs, and partitions at the top)", "macro_power_mw"),
          ("leakage (all groups)", "leakage_power_mw"), ("total", "power_mw")]
 
 
@@ -91,7 +91,7 @@ def main():
                 sys.exit(f"account: {report} has no {', '.join(missing)}")
             lines.append(f"power by group, mW, from sign-off ({report})")
             for label, name in POWER:
-                lines.append(f"  {label:<24}{float(figures[name]):>10.2f}")
+                lines.append(f"  {label:<44}{float(figures[name]):>10.2f}")
                 tsv.append(f"power_mw\t{name}\t{figures[name]}")
         else:
             lines.append(f"power: no sign-off run of {level} in build/signoff: not reported")
