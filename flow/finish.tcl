@@ -58,13 +58,20 @@ foreach scene {slow fast} {
   read_spef -corner $scene $::env(OUT)/6_final.spef
 }
 
-# Threshold recovery (flow/vt_recover.tcl): the swaps change no wire, so the
-# SPEF stays the layout's, and the database, DEF and netlist are written again
+# Threshold recovery (flow/vt_recover.tcl). The swaps change no wire, so the
+# SPEF stays the layout's. extract_parasitics has dropped the router's
+# patches from this session's database, so the swaps go to the saved one in
+# a session of its own (flow/vt_apply.tcl), which writes the database, DEF
+# and netlist again: written from here, the channel's final database lost
+# 17,238 M2 minimum-area patches and sign-off failed routing, DRC and LVS.
 source $::env(FLOW_DIR)/vt_recover.tcl
-vt_recover $vt_guard
-save_stage 6_final.odb
-write_def $::env(OUT)/6_final.def
-write_verilog -remove_cells [concat $fillers $::env(TAP_CELL)] $::env(OUT)/6_final.v
+set swaps [vt_recover $vt_guard]
+set file [open $::env(OUT)/vt_swaps.txt w]
+foreach swap $swaps {
+  puts $file [join $swap \t]
+}
+close $file
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/vt_apply.tcl >@ stdout 2>@ stderr
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(OUT)/6_final.spef
 }

@@ -91,7 +91,7 @@ $(OUT)/5_2_route.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; false)
 
 $(OUT)/6_final.stamp: $(OUT)/5_route.stamp FORCE
-	@scripts/stamp $@ $< flow/finish.tcl flow/vt_recover.tcl
+	@scripts/stamp $@ $< flow/finish.tcl flow/vt_recover.tcl flow/vt_apply.tcl
 
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_2_route.odb
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; false)

@@ -4,7 +4,8 @@
 # swap changes no wire and the extracted parasitics stay valid. A slower cell
 # only adds delay, so hold slack can only grow on the paths through it; the
 # clock tree, the clock gates, the delay cells and every cell with a pin on a
-# clock net (the registers among them) are left alone.
+# clock net (the registers among them) are left alone. Returns each swap as
+# an instance name and its new master.
 #
 # Candidates take RVT in rounds by their setup slack, and a swap whose pins
 # then read below the guard, at any corner loaded, is taken back. Needs the corners, the SDC and the
@@ -89,8 +90,10 @@ proc vt_recover {guard} {
   # the arrivals are recomputed
   sta::arrivals_invalid
   set counts [dict create]
+  set list {}
   dict for {name candidate} $swaps {
     dict incr counts "[lindex $candidate 3] to R"
+    lappend list [list $name [lindex $candidate 2]R]
   }
   set swaps $counts
   set changed 0
@@ -98,4 +101,5 @@ proc vt_recover {guard} {
     incr changed $count
   }
   puts "threshold recovery: $changed of [llength $candidates] candidates swapped ([join [lmap {swap count} $swaps {string cat $swap ": " $count}] {, }])"
+  return $list
 }

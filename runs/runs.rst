@@ -949,3 +949,23 @@ cell area. Each run has its record in this folder.
      -
      -
      - release_1_3.rst
+   * - release 1.3 rebuilt, account 1
+     - both
+     - make signoff of 574f7e7 from an empty build folder on a new machine: channel PASS, top OPEN on its two tool rows, every figure as in release 1.3; cell account of every stage and hold classes at the tree stage
+     - +0.3 / +68.0
+     - 0
+     - +4.0 / +4.7
+     -
+     - 0 / 1,857
+     - 5,633 / 3,578
+     - hold_account_1.rst
+   * - tree trials, hold 1
+     - both
+     - tree stage on release 1.3's placed levels: scan reorder by leaf, SRAM clocks two levels up, hold trim; top margin 5 ps with boundary uncertainty; hold cells 2,568 to 625 (channel), 2,160 to 1,274 (top)
+     - +5.5 / +89.6
+     - 0
+     - +4.3 / +3.4
+     -
+     -
+     -
+     - hold_account_1.rst
