@@ -336,8 +336,11 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # level's (hold_margin in flow/load.tcl).
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin [hold_margin]
+# The trim keeps 5 ps over the margin: trimmed to the margin itself at the
+# tree and global route, 139 of the channel's endpoints fell below it once
+# routed, and the ECO padded them again with HB4xp67 (runs/recovery_1.rst)
 source $::env(FLOW_DIR)/hold_trim.tcl
-hold_trim [hold_margin]
+hold_trim [expr {[hold_margin] + 5}]
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement

@@ -11,13 +11,21 @@
 # stays at the margin or above, at every corner loaded, and its setup slack
 # at 5 ps or above; the first step that breaks either is undone. Needs the
 # corners, the SDC and parasitics loaded; times in the SDC's unit (ps).
-proc hold_trim {margin} {
+# With a list of instance names, only those are looked at.
+proc hold_trim {margin {only {}}} {
   set sizes {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
   set steps [dict create]
   set cells 0
+  set wanted [dict create]
+  foreach name $only {
+    dict set wanted $name 1
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(HB[0-9]xp67)_ASAP7_75t_(.*)$} $master -> size flavour]} {
+      continue
+    }
+    if {[llength $only] && ![dict exists $wanted [$inst getName]]} {
       continue
     }
     incr cells

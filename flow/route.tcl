@@ -129,7 +129,7 @@ if {$start eq "global"} {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin [hold_margin]
   source $::env(FLOW_DIR)/hold_trim.tcl
-  hold_trim [hold_margin]
+  hold_trim [expr {[hold_margin] + 5}]
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   detailed_placement
   check_placement
@@ -189,6 +189,17 @@ if {$start eq "eco"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin [hold_margin]
+  # The new delay cells are trimmed too, before they are placed and routed
+  set new_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    }
+  }
+  source $::env(FLOW_DIR)/hold_trim.tcl
+  if {[llength $new_cells]} {
+    hold_trim [expr {[hold_margin] + 2}] $new_cells
+  }
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   set nets {}
   set added {}
