@@ -31,3 +31,10 @@ SCAN_NOT_LAST :=
 
 # Placement
 PLACE_DENSITY := 0.62
+
+# Clock tree. The in_data and coefficient registers stand at the west edge,
+# at the far end of the tree: their leaves take their clock from one level
+# higher, since at the leaf level they came up to 48.2 ps after the mean at
+# SS in sign-off (at most 45.5 ps) and lacked 35 to 46 ps of hold at FF
+# (runs/recovery_1.rst)
+PORT_LEAVES_UP := 1

@@ -281,6 +281,63 @@ foreach entry $srams {
   $buffer setPlacementStatus PLACED
   puts "SRAM [$inst getName]: buffer beside [$driver getName], [format %.1f [microns $best]] um to its nearest register"
 }
+# Leaves of the registers that capture input ports, taken PORT_LEAVES_UP
+# levels up the tree where the level sets it
+proc input_fed {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 6} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {![is_buffer $driver]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set input_leaves {}
+if {[env_list PORT_LEAVES_UP] ne ""} {
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || ![input_fed [$inst findITerm D]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend input_leaves [$iterm getInst]
+      }
+    }
+  }
+  set input_leaves [lsort -unique $input_leaves]
+  foreach leaf $input_leaves {
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    for {set up 0} {$up < $::env(PORT_LEAVES_UP)} {incr up} {
+      set upper NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set upper [$iterm getInst]
+        }
+      }
+      if {![is_buffer $upper]} {
+        break
+      }
+      set net [[$upper findITerm A] getNet]
+    }
+    $input disconnect
+    $input connect $net
+  }
+}
+puts "input capture leaves taken up the tree: [llength $input_leaves]"
+
 set gate_cells [abut_gate_roots $gates]
 global_connect
 detailed_placement

@@ -969,3 +969,34 @@ cell area. Each run has its record in this folder.
      -
      -
      - hold_account_1.rst
+   * - recovery trial 1
+     - both
+     - make signoff of daed475: channel sign-off fails routing, DRC and LVS (final database written after extraction, router patches lost), setup and hold as shown; hold cells 787 and 1,499; top stopped before sign-off
+     - +5.6 / +19.1 flow
+     - 0
+     - +4.7 / +5.1 flow
+     -
+     - 9,507 (M2, M3, V1) / not run
+     - 5,410 /
+     - recovery_1.rst
+   * - channel ECO trial, trim
+     - bwl_channel
+     - ECO of 0556f12 on trial 1's routed channel, new delay cells trimmed; sign-off slack, clocks, electrical and routing pass
+     - +15.5
+     - 0
+     - +4.2
+     -
+     - 0 (router)
+     -
+     - recovery_1.rst
+   * - recovery trial 2
+     - both
+     - make signoff of 4d2c108 (channel finished twice, second ECO): channel routing, DRC and LVS pass; fails setup -7.4 ps (untrimmed ECO on in_data) and port skew 48.2 ps; hold cells 744
+     - -7.4
+     - -14.8
+     - +3.6
+     -
+     - 0
+     - 5,396
+     - recovery_1.rst
+

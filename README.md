@@ -158,6 +158,8 @@ in for each:
 | `make strap-drop` | the drop from the top's M9 straps to the partitions' M6 straps, on the routed databases |
 | `make nested-pins` | the partition's M4 on its SRAMs' pins, as the top's DRC sees it |
 | `make placed-ir` | the top placed from the channel's placed abstract, and its static drop before routing |
+| `make account` | cells of every stage's database of both levels by class, threshold flavour and unit, with sign-off's power by group where the level's sign-off run is in `build/signoff` (`build/account/`) |
+| `make DESIGN=<level> hold-classes` | the level's hold endpoints below its margin at FF after the tree, before hold repair, classed by launch and capture (`build/account/`) |
 | `formal/launch_proof.sh` | the proof that the top's first mutant survivor is equivalent (about 3 minutes) |
 | `formal/survivor_proof.sh` | the attempted proof that top survivors 96, 100 and 103 change no top port; its equivalence parts give no verdict within their hour (runs/mutants_round3.rst), so it fails |
 
