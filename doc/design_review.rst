@@ -540,3 +540,50 @@ covers it.
      - runs/trunk_wire_7.rst (worst setup path at SS); a copy of the top
        with the ECO's setup step read "No setup violations found";
        runs/release_1_3.rst (top sign-off of release 1.3)
+
+Review of release 1.3
+---------------------
+
+Findings of the account of release 1.3, each with the record that covers
+it. The work on them is not finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 32 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The channel met setup at SS by 0.3 ps, on in_data paths that each
+       carried two HB4xp67 (about 240 ps at SS) where they lacked 35 to
+       46 ps of hold at FF.
+     - serious
+     - The in_data registers sat at the far end of the tree, about 40 ps
+       after the register that their input delay refers to, and hold
+       repair pads with HB4xp67 only. Hold cells are now trimmed to the
+       least delay that keeps the margin with 5 ps over it, the ECO's new
+       cells too, and the input capture leaves take their clock one level
+       higher. A trimmed ECO on a routed trial channel signed off at
+       +15.5 ps of setup; the full flow is not signed off yet.
+     - runs/hold_account_1.rst, runs/recovery_1.rst
+   * - J2
+     - The block carried 13,172 hold cells, 4 x 2,736 a channel and 2,228
+       at the top, where repair_timing's log lines suggested about 8,500.
+     - serious
+     - Classed by cause: shift paths between clock leaves and SRAM inputs
+       clocked late in the channel, the ADC capture and partition outputs
+       at the top, and a 12 ps margin on every top path. Chains are
+       reordered by leaf after the tree, SRAM clocks hang two levels up,
+       and the top's margin is 5 ps with 7 ps more only on the partition
+       boundary. Trial builds ended with 744 to 787 a channel and 1,499 at
+       the top; the top is not halved.
+     - runs/hold_account_1.rst, runs/recovery_1.rst
+   * - J3
+     - The top's tree of release 1.3 has 392 trunk nets against 559 in
+       release 1.2.
+     - minor
+     - Not read yet.
+     - none
