@@ -150,6 +150,14 @@ SRAMs                    42.85 mW     42.86 mW
 leakage, in the above    0.91 mW      0.86 mW
 =======================  ===========  =========
 
+Trial 2's top, in the flow: 22,197 placed cells (release 1.3: 23,498),
+1,366 hold cells after the tree, 1,649 after global route and 1,673 at the
+end (release 1.3: 2,228, so 25% fewer), 815 clock buffers (617) and 21
+tie cells (525). Threshold recovery swapped 7,617 LVT cells to RVT. After
+its ECO the flow read setup +18.2 ps at SS and hold +4.6 ps at FF. Its
+sign-off was still running when this record was written, and is not
+recorded.
+
 Input capture leaves one level up
 ---------------------------------
 
@@ -163,6 +171,14 @@ coefficient registers up to 11.2 ps after it, and the worst setup path into
 in_data_q read +10.0 ps at SS against +2.0 ps in trial 2's own tree stage.
 Hold cells were 588 against 577. The output registers (out_data) stay 29
 to 41 ps after the mean at SS, as before. Not yet routed or signed off.
+
+Trial 3 builds the channel of commit 3ee8237 in one pass (``make
+DESIGN=bwl_channel place check final gds views``, then its sign-off). Its
+tree stage read 588 hold cells and setup +13.3 ps at SS, its global route
++6.1 ps (trials 1 and 2: -18.6 ps), and its first finish, after threshold
+recovery, setup +15.1 ps at SS and hold -3.7 ps at FF, so its ECO ran. The
+ECO, the sign-off and everything after were still running when this record
+was written.
 
 Not done
 --------
