@@ -155,8 +155,30 @@ Trial 2's top, in the flow: 22,197 placed cells (release 1.3: 23,498),
 end (release 1.3: 2,228, so 25% fewer), 815 clock buffers (617) and 21
 tie cells (525). Threshold recovery swapped 7,617 LVT cells to RVT. After
 its ECO the flow read setup +18.2 ps at SS and hold +4.6 ps at FF. Its
-sign-off was still running when this record was written, and is not
-recorded.
+sign-off passed every check but four: ir and drc, OPEN on their tool rows
+(3.13% at u_channel3, 1,855 M4.W.3 markers), levels, since trial 2's
+channel failed, and record, whose cell area, setup slack and wire length
+moved beyond their bands. Setup +18.2 ps at SS and hold +4.6 ps at FF in
+sign-off.
+
+=======================  ===========  =========
+top                      release 1.3  trial 2
+=======================  ===========  =========
+placed cells             23,498       22,197
+hold cells               2,228        1,673
+clock buffers            617          815
+cell area                3,577.9 um2  3,427.5 um2
+power                    298.91 mW    298.40 mW
+clock tree               6.22 mW      7.69 mW
+registers                6.80 mW      6.72 mW
+combinational logic      6.20 mW      5.74 mW
+macros                   279.69 mW    278.25 mW
+leakage, in the above    1.06 mW      1.05 mW
+=======================  ===========  =========
+
+The top's clock tree power rose by 1.47 mW with the 198 more clock
+buffers that the leaf padding placed; that rise is a miss to read before
+a release.
 
 Input capture leaves one level up
 ---------------------------------
