@@ -198,9 +198,20 @@ Trial 3 builds the channel of commit 3ee8237 in one pass (``make
 DESIGN=bwl_channel place check final gds views``, then its sign-off). Its
 tree stage read 588 hold cells and setup +13.3 ps at SS, its global route
 +6.1 ps (trials 1 and 2: -18.6 ps), and its first finish, after threshold
-recovery, setup +15.1 ps at SS and hold -3.7 ps at FF, so its ECO ran. The
-ECO, the sign-off and everything after were still running when this record
-was written.
+recovery, setup +15.1 ps at SS and hold -3.7 ps at FF, so its ECO ran.
+The ECO found 91 endpoints below the margin and trimmed its 90 new delay
+cells (89 to HB1xp67). Sign-off then failed the record item alone, whose
+cell area moved beyond its band (5,387.0 against 5,632.5 um2):
+
+::
+
+    SIGNOFF FAIL bwl_channel (not signed off): 28 passed; failed: record
+
+Setup +15.1 ps at SS and hold +4.3 ps at FF in sign-off; port skew 42.4 ps
+(at most 45.5 ps), routing, DRC and LVS pass. 36,161 placed cells (the
+account's count equals sign-off's), 719 hold cells, 12 tie cells. Power
+54.46 mW: clock tree 3.68, registers 4.64, combinational logic 3.28,
+SRAMs 42.86, leakage 0.86 mW. The top was not built on this channel.
 
 Not done
 --------
