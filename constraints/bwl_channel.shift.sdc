@@ -28,7 +28,7 @@ set dsp [at_mean_arrival clk_dsp]
 # register. The shift mode keeps the same 545 ps.
 set channel_inputs [get_ports {rst_n in_data* cfg_enable cfg_rate* cfg_shape* restart
     coef_req coef_write coef_addr* coef_wdata*}]
-set channel_outputs [get_ports {out_data* out_valid coef_ack coef_err coef_rdata*}]
+set channel_outputs [get_ports {out_data* out_valid out_run coef_ack coef_err coef_rdata*}]
 # Minimum input delay from the top's real launch, as a bound. Flat timing of
 # release 1.0's routed levels at FF gave the earliest data at any input pin
 # of the four partitions 45.3 ps after the partition's mean register clock

@@ -753,6 +753,10 @@ cfg_enable = 1     running and out_valid low as for a stop, start pending from R
                    is high from it.
 =================  ==================================================================
 
+Every restart flips ``out_run``, the partition's run parity, in the cycle in
+which out_valid falls for it (R+3), so the two always belong to the same run
+at the pins.
+
 Pin cycle 0 of the restart is launch - 4, the cycle whose ADC word gives p[0]
 (one input register and three polyphase stages). The octave decimator strobes
 u[m] at pin cycle ``2^O * m + 2^O + 2^(O-1) + 9``, and v[m] follows ``P + 10``
@@ -874,7 +878,7 @@ register               module              content
 =====================  ==================  ===========================================
 capture                adc_capture         ``adc_data``, all four channels, no reset
 bypass                 bypass_select       the channel's 80 capture bits, east strip
-limiter                bypass_select       ``out_data`` and ``out_valid`` of the partition
+limiter                bypass_select       ``out_data``, ``out_valid`` and ``out_run``
 select                 bypass_select       limiter word, or the bypass word widened
 deskew-0               deskew              the select word, beside the memories
 previous               sample_shifter      the deskewed word of the cycle before
@@ -946,10 +950,16 @@ k > 0. After a
 clk_dsp reset the first valid word is the one presented in the first cycle
 after the internal reset ends, and it reaches the pins five cycles later.
 
-On the limiter path the partition's ``out_valid`` is ignored after an APPLY
-until it has been seen low once. This keeps words of the previous run that
-are still in flight through the boundary registers from being marked good,
-whatever the partition's own delay from ``restart`` to ``out_valid``.
+Every APPLY of a channel also restarts its partition, and the lane keeps the
+parity of the restarts it has sent. A limiter word counts as valid only when
+the ``out_run`` registered with it equals that parity. A word of the previous
+run never matches, whether it was already in flight through the boundary
+registers or was made after the APPLY because the restart had not yet reached
+the partition (a filling channel whose first ``out_valid`` falls a cycle or two
+before the restart takes effect). This holds whatever the partition's own delay
+from ``restart`` to ``out_valid``, as long as it is shorter than the time
+between two APPLYs of one channel, which the register port makes many clk_dsp
+cycles.
 
 Register port and clk_dsp side
 ------------------------------
@@ -1119,8 +1129,8 @@ octave decimator's history, the coefficient memory, the three lane histories
 and the octave interpolator's history. Each faces its pins towards the logic
 that uses it, and each unit gets a share of the free width by its cell area.
 The inputs (``in_data``, the settings, the coefficient port, ``rst_n`` and the
-scan ports) are on the west edge, ``out_data`` and ``out_valid`` on the east
-edge, and ``clk_dsp`` at the middle of the south edge. Signals route on M2 to
+scan ports) are on the west edge, ``out_data``, ``out_valid`` and ``out_run``
+on the east edge, and ``clk_dsp`` at the middle of the south edge. Signals route on M2 to
 M6.
 
 Top
@@ -1355,7 +1365,7 @@ ports                                                         input         outp
 ============================================================  ============  ============
 rst_n, in_data, cfg_enable, cfg_rate, cfg_shape, restart      10 to 545 ps
 coef_req, coef_write, coef_addr, coef_wdata                   10 to 545 ps
-out_data, out_valid, coef_ack, coef_err, coef_rdata                         0 to 545 ps
+out_data, out_valid, out_run, coef_ack, coef_err, coef_rdata                0 to 545 ps
 scan_in, scan_out                                             0 to 30%      0 to 30%
 ============================================================  ============  ============
 

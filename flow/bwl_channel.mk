@@ -15,7 +15,7 @@ TARGET_UTILIZATION := 53
 
 # Pin sides, in order from the south-west and north-east corners
 PINS_WEST := rst_n scan_* cfg_* restart coef_* in_data*
-PINS_EAST := out_valid out_data*
+PINS_EAST := out_valid out_run out_data*
 PINS_SOUTH := clk_dsp
 PINS_NORTH :=
 CLOCK_PIN := clk_dsp

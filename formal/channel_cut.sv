@@ -15,6 +15,7 @@ module channel_pins (
   input  logic [7:0]   coef_addr,
   input  logic [31:0]  coef_wdata,
   output logic         out_valid,
+  output logic         out_run,
   output logic         coef_ack,
   output logic         coef_err,
   output logic [31:0]  coef_rdata,
@@ -42,6 +43,7 @@ module bwl_channel #(
   output logic [31:0]  coef_rdata,
   output logic [127:0] out_data,
   output logic         out_valid,
+  output logic         out_run,
   input  logic         scan_en,
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out
@@ -62,6 +64,7 @@ module bwl_channel #(
     .coef_addr  (coef_addr),
     .coef_wdata (coef_wdata),
     .out_valid  (out_valid),
+    .out_run    (out_run),
     .coef_ack   (coef_ack),
     .coef_err   (coef_err),
     .coef_rdata (coef_rdata),

@@ -28,6 +28,7 @@ module channel_masking (
   localparam int STAGES = 8;
 
   logic [127:0] out_data;
+  logic         out_run;
   logic         launch;
 
   bwl_channel u_channel (.*);

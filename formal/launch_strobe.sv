@@ -21,6 +21,7 @@ module launch_strobe (
   logic [31:0]  coef_rdata;
   logic [127:0] out_data;
   logic         out_valid;
+  logic         out_run;
   logic [3:0]   scan_out;
 
   bwl_channel u_channel (.*);

@@ -24,6 +24,7 @@ module bwl_channel #(
 
   output logic [127:0] out_data,
   output logic         out_valid,
+  output logic         out_run,
 
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -165,14 +166,28 @@ module bwl_channel #(
     .out_data   (chain_output)
   );
 
+  // Run parity
+  // It flips at the edge where the sequencer drops valid for a restart, so
+  // out_run and out_valid always belong to the same run at the pins.
+  logic run;
+
+  always_ff @(posedge clk_dsp) begin
+    if (rst)
+      run <= 1'b0;
+    else if (restart_q)
+      run <= !run;
+  end
+
   // Output registers
   always_ff @(posedge clk_dsp) begin
     if (rst) begin
       out_data  <= '0;
       out_valid <= 1'b0;
+      out_run   <= 1'b0;
     end else begin
       out_data  <= chain_output;
       out_valid <= valid;
+      out_run   <= run;
     end
   end
 

@@ -62,6 +62,7 @@ module bwl_top (
   logic [3:0][31:0]  coef_rdata;
   logic [3:0][127:0] limiter_data;
   logic [3:0]        limiter_valid;
+  logic [3:0]        limiter_run;
 
   logic [3:0][127:0] select_data;
   logic [3:0]        select_valid;
@@ -177,6 +178,7 @@ module bwl_top (
     .coef_rdata  (coef_rdata[0]),
     .out_data    (limiter_data[0]),
     .out_valid   (limiter_valid[0]),
+    .out_run     (limiter_run[0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4*0 +: 4]),
     .scan_out    (scan_out[4*0 +: 4])
@@ -199,6 +201,7 @@ module bwl_top (
     .coef_rdata  (coef_rdata[1]),
     .out_data    (limiter_data[1]),
     .out_valid   (limiter_valid[1]),
+    .out_run     (limiter_run[1]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4*1 +: 4]),
     .scan_out    (scan_out[4*1 +: 4])
@@ -221,6 +224,7 @@ module bwl_top (
     .coef_rdata  (coef_rdata[2]),
     .out_data    (limiter_data[2]),
     .out_valid   (limiter_valid[2]),
+    .out_run     (limiter_run[2]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4*2 +: 4]),
     .scan_out    (scan_out[4*2 +: 4])
@@ -243,6 +247,7 @@ module bwl_top (
     .coef_rdata  (coef_rdata[3]),
     .out_data    (limiter_data[3]),
     .out_valid   (limiter_valid[3]),
+    .out_run     (limiter_run[3]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4*3 +: 4]),
     .scan_out    (scan_out[4*3 +: 4])
@@ -275,6 +280,7 @@ module bwl_top (
       .capture_data   (capture_data[80*c +: 80]),
       .limiter_data   (limiter_data[c]),
       .limiter_valid  (limiter_valid[c]),
+      .limiter_run    (limiter_run[c]),
       .select_data    (select_data[c]),
       .select_valid   (select_valid[c])
     );

@@ -2,9 +2,11 @@
 // capture word lands in the bypass register after its crossing, the
 // partition's word in the limiter register, and the select register takes
 // one of them by the applied enable. The bypass sample is widened to Q11.5
-// (gain 32). After an APPLY the limiter valid is ignored until the
-// partition has shown it low once, so words of the previous run still in
-// flight are never marked good.
+// (gain 32). Every APPLY restarts the partition and flips the parity that
+// the lane expects, and a limiter word counts as good only when the run bit
+// that came with it matches. Words of the previous run, whether still in
+// flight or produced before the restart reached the partition, are never
+// marked good, whatever the partition's delay from restart to out_valid.
 module bypass_select (
   input  logic         clk,
   input  logic         rst,
@@ -13,6 +15,7 @@ module bypass_select (
   input  logic [79:0]  capture_data,
   input  logic [127:0] limiter_data,
   input  logic         limiter_valid,
+  input  logic         limiter_run,
   output logic [127:0] select_data,
   output logic         select_valid
 );
@@ -23,7 +26,8 @@ module bypass_select (
   logic         bypass_valid;
   logic [127:0] limiter_word;
   logic         limiter_word_valid;
-  logic         limiter_armed;
+  logic         limiter_word_run;
+  logic         run_parity;
   logic [127:0] widened;
 
   // Bypass register, fed by the capture register alone
@@ -39,8 +43,10 @@ module bypass_select (
   always_ff @(posedge clk) begin
     if (rst) begin
       limiter_word_valid <= 1'b0;
+      limiter_word_run   <= 1'b0;
     end else begin
       limiter_word_valid <= limiter_valid;
+      limiter_word_run   <= limiter_run;
     end
   end
 
@@ -49,12 +55,18 @@ module bypass_select (
     if (rst || clear) begin
       capture_valid <= 1'b0;
       bypass_valid  <= 1'b0;
-      limiter_armed <= 1'b0;
     end else begin
       capture_valid <= 1'b1;
       bypass_valid  <= capture_valid;
-      limiter_armed <= limiter_armed || !limiter_word_valid;
     end
+  end
+
+  // Parity of the restarts sent to the partition
+  always_ff @(posedge clk) begin
+    if (rst)
+      run_parity <= 1'b0;
+    else if (clear)
+      run_parity <= !run_parity;
   end
 
   always_ff @(posedge clk) begin
@@ -85,7 +97,7 @@ module bypass_select (
     if (rst || clear) begin
       select_valid <= 1'b0;
     end else if (enable) begin
-      select_valid <= limiter_word_valid && limiter_armed;
+      select_valid <= limiter_word_valid && (limiter_word_run == run_parity);
     end else begin
       select_valid <= bypass_valid;
     end

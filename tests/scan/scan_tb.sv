@@ -51,6 +51,7 @@ module scan_tb;
     .coef_rdata (),
     .out_data   (),
     .out_valid  (),
+    .out_run    (),
     .scan_en    (1'b1),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
