@@ -52,10 +52,13 @@ hold-classes:
 	  | tee build/account/$(DESIGN)_hold_classes.log | grep -A20 '^hold endpoints'
 
 # On the routed databases of both levels; stands in for the top's drop at the
-# partitions (see the tool row in signoff/pending)
+# partitions (see the tool row in signoff/pending). The top's own cells are
+# judged from the top sign-off's voltage files, so it runs after that sign-off;
+# tests/cases/top_cell_drop is the input it fails on
 strap-drop:
-	TOP_ODB=build/flow/bwl_top/6_final.odb CHANNEL_ODB=build/flow/bwl_channel/6_final.odb \
-	  openroad -no_init -no_splash -exit scripts/strap_drop.tcl
+	status=0; TOP_ODB=build/flow/bwl_top/6_final.odb CHANNEL_ODB=build/flow/bwl_channel/6_final.odb \
+	  openroad -no_init -no_splash -exit scripts/strap_drop.tcl || status=1; \
+	python3 scripts/top_cell_drop.py build/signoff/bwl_top/ir || status=1; exit $$status
 
 # The partition's M4 on its SRAMs' pins, which the top's DRC sees without the
 # pins (sign-off draws only the level's own black boxes); tests/cases/nested_pins
