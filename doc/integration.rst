@@ -117,8 +117,10 @@ writer took the partitions' clock pins for sinks and wrote the arrival at
 those pins without the partition's own tree, so those models must not be
 used to balance a chip.
 
-Both resets are asynchronous active-low pins that are
-synchronized inside, and each domain can be reset alone.
+Both resets are asynchronous active-low pins that are synchronized inside,
+and each domain can be reset alone. rst_dsp_n must rise while clk_dsp and
+clk_reg run, because the clk_dsp side of the register port waits for the
+clk_reg side's report of the reset before it takes a request.
 
 Port timing
 -----------

@@ -13,7 +13,7 @@ Ports
 port              dir  width  edge   clock     function
 ================  ===  =====  =====  ========  ==========================================
 clk_dsp           in   1      south            sample clock, 1.1 GHz
-clk_reg           in   1      south            register clock, 50 MHz
+clk_reg           in   1      south            register clock, at most 50 MHz
 rst_dsp_n         in   1      south            clk_dsp domain reset, asynchronous, low
 rst_reg_n         in   1      south            clk_reg domain reset, asynchronous, low
 adc_data          in   320    west   clk_dsp   channel c, sample s at [80c+10s +: 10]
@@ -45,8 +45,9 @@ Register port protocol
 
 An access is a four-phase handshake on clk_reg:
 
-#. The host drives reg_write, reg_addr and reg_wdata and then raises reg_req.
-   They stay stable while reg_req is high.
+#. The host drives reg_write, reg_addr and reg_wdata no later than the
+   clk_reg edge at which it raises reg_req. They stay stable while reg_req
+   is high.
 #. The block raises reg_ack, with reg_err and reg_rdata valid, and holds them
    while reg_req is high.
 #. The host lowers reg_req.
@@ -60,18 +61,19 @@ Register map
 
 Addresses are word addresses. Channel c is 0 to 3.
 
-=====================  ===========  ======  =========  ==================================
-address                name         access  domain     content
-=====================  ===========  ======  =========  ==================================
-0x0000                 ID           RO      clk_reg    0x4257_4C01
-0x0001                 STATUS       RO      clk_dsp    [3:0] applied enable per channel,
-                                                       [7:4] acq_valid per channel,
-                                                       [31:8] 0
-0x0002                 APPLY        WO      clk_dsp    [3:0] channel mask
-0x0010 + 2c            CONFIG c     RW      clk_reg    shadow settings, layout below
-0x0011 + 2c            APPLIED c    RO      clk_dsp    applied settings, same layout
-0x1000 + 0x100c + a    COEF c       RW      clk_dsp    coefficient half-word a (0 to 255)
-=====================  ===========  ======  =========  ==================================
+======================  ===========  ======  =========  ==================================
+address                 name         access  domain     content
+======================  ===========  ======  =========  ==================================
+0x0000                  ID           RO      clk_reg    0x4257_4C01
+0x0001                  STATUS       RO      clk_dsp    [3:0] applied enable and [7:4]
+                                                        acq_valid per channel, as in the
+                                                        cycle in which the clk_dsp side
+                                                        takes the request, [31:8] 0
+0x0002                  APPLY        WO      clk_dsp    [3:0] channel mask, [31:4] ignored
+0x0010 + 2c             CONFIG c     RW      clk_reg    shadow settings, layout below
+0x0011 + 2c             APPLIED c    RO      clk_dsp    applied settings, same layout
+0x1000 + 0x100 * c + a  COEF c       RW      clk_dsp    coefficient half-word a (0 to 255)
+======================  ===========  ======  =========  ==================================
 
 Every other address is unmapped.
 
@@ -97,11 +99,13 @@ words 32s to 32s+31. Bits [16l+15:16l] of word 32s+i hold coefficient
 ``c[l*P + i]`` for lane l = 0 to 2, where P is 16 for a rate-0 shape (96
 taps) and 32 for a shape used at rates 1 to 4 (192 taps). A rate-0 shape
 uses words 32s to 32s+15 only. Bits [63:48] are stored and read back but
-not used by the filter.
+not used by the filter. A partition built with four FIR lanes (LANES = 4)
+uses them for lane 3, and its shapes have 128 taps at rate 0 and 256 at
+rates 1 to 4.
 
 COEF half-word ``a = 2w + h`` is the low (h = 0, lanes 0 and 1) or high
-(h = 1, lane 2 and the unused bits) half of word w. A write of a low half goes to a
-holding register of the channel. A write of a high half writes the whole
+(h = 1, lane 2 and bits [63:48]) half of word w. A write of a low half goes
+to a holding register of the channel. A write of a high half writes the whole
 word: the new high half and the holding register as the low half. A read of
 either half returns that half of the stored word. So a word is written as
 its low half and then its high half.
@@ -159,12 +163,22 @@ Resets
 ------
 
 Both resets are asynchronous active-low pins, synchronized inside the block.
-Each domain's logic sees its reset from two edges after the pin falls and
-leaves reset on the fourth rising edge of its clock after the pin rises (two
-synchronizer stages and two ordinary flops). A release inside the setup
-window of an edge can add one edge. "In reset" below means the domain's
-logic, so a clk_reg request that is already high at that fourth edge counts
-as high in reset.
+Each domain's registers take their reset values on the third rising edge of
+its clock after the pin falls, and reg_ack is low from the second. A request
+first seen at the second edge counts as high in reset. Each domain leaves
+reset on the fourth rising edge of its clock after the pin rises (two
+synchronizer stages and two ordinary flops), and the channel partitions
+follow two clk_dsp edges later in both directions. A release inside the
+setup window of an edge can add one edge. "In reset" below means the
+domain's logic, so a clk_reg request that is already high at that fourth
+edge counts as high in reset.
+
+rst_dsp_n must rise while clk_dsp and clk_reg run. The clk_dsp side of the
+register port takes no request until it has seen the clk_reg side's report
+of the reset. If clk_dsp starts only after that report has ended, no
+STATUS, APPLY, APPLIED or COEF access is answered until rst_dsp_n is pulsed
+again with both clocks running, and the port takes no other access while
+such an access waits.
 
 After a clk_dsp reset the first good word in bypass is the one presented on
 adc_data in the first cycle out of reset, and it reaches acq_data five cycles
@@ -175,9 +189,10 @@ deskew after the clk_dsp side took the APPLY, one more with a sample shift.
 event                      result
 =========================  ===============================================
 rst_dsp_n alone            applied settings return to their reset values
-                           (bypass, rate 0, shape 0, deskew 0); phase
-                           counters clear; acq_valid low; CONFIG shadows
-                           and coefficient memories are kept
+                           (bypass, rate 0, shape 0, deskew 0), phase
+                           counters and COEF holding registers clear to 0
+                           and acq_valid is low. CONFIG shadows and
+                           coefficient memories are kept
 rst_reg_n alone            CONFIG shadows return to their reset values; the
                            channels run on their applied settings; reg_ack
                            is low and no access is taken during reset

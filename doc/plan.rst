@@ -228,7 +228,8 @@ therefore designed for two rate classes. Lane ``l`` owns the pairs
 ``k = l*P + i`` (``P`` = 16 or 32, ``i`` = 0 to ``P-1``) and reads ``c[k]`` from
 bits [16l+15:16l] of word ``32s+i``. Bits [63:48] of every word are stored
 but never read, and the images in tests/cases write them as 0. A rate-0
-shape uses words ``32s`` to ``32s+15`` only.
+shape uses words ``32s`` to ``32s+15`` only. With LANES = 4, lane 3 takes
+bits [63:48], and ``T`` is 128 at rate 0 and 256 at rates 1 to 4.
 
 Aliases from the last octave stage fold onto 0.29 to 0.5 of the FIR's rate,
 and the FIR is the only filter that can remove them there. Every sharp
@@ -691,7 +692,8 @@ partial products            c+5+j          pre-add times coefficient bits 7:0 (u
                                            and bits 15:8 (signed), 25 bits each
 product                     c+6+j          33-bit exact product
 accumulator                 c+7+j          40 bits, after adding pair j
-pair sums                   c+P+7          lanes 0+1, and lane 2 alone
+pair sums                   c+P+7          lanes 0+1, and lane 2 alone (lanes 2+3 with
+                                           LANES = 4)
 total                       c+P+8          bits 41:15 of the exact 42-bit sum
 v, ``out_strobe``           c+P+9          saturated to 16 bits
 ==========================  =============  ==============================================
@@ -725,8 +727,9 @@ write, a = 2w+1         word w takes {data, holding}      ack one cycle after th
 read, a = 2w+h          word w read                       ack and half h of word w
                                                           two cycles after the
                                                           registered request
-any, while running or   none                              ack with coef_err, rdata 0
-start pending
+any                     refused if running or start       ack with coef_err, rdata 0,
+                        pending in the cycle of the       one cycle after the
+                        registered request                registered request
 ======================  ================================  ============================
 
 coef_ack stays high while coef_req is high and falls in the cycle after the
@@ -770,18 +773,20 @@ counted from the in_data pins to the out_data pins of the partition. Valid is
 counted from launch, and out_valid rises at pin cycle ``t0 + L_part`` of the
 restart, exactly with the first clean word.
 
-====  ======  =====  ==========
-rate  L_part  t0     fill count
-====  ======  =====  ==========
-0     94      2068   2157
-1     158     7220   7373
-2     222     14452  14669
-3     414     28916  29325
-4     798     57844  58637
-====  ======  =====  ==========
+====  ======  =====  ==========  =====  ==========
+\             LANES = 3          LANES = 4
+------------  -----------------  -----------------
+rate  L_part  t0     fill count  t0     fill count
+====  ======  =====  ==========  =====  ==========
+0     94      2068   2157        2580   2669
+1     158     7220   7373        9268   9421
+2     222     14452  14669       18548  18765
+3     414     28916  29325       37108  37517
+4     798     57844  58637       74228  75021
+====  ======  =====  ==========  =====  ==========
 
 The fill count is ``t0 + L_part - 5``: valid rises that many cycles after
-launch, and out_valid one cycle later.
+launch, and out_valid one cycle later. L_part does not depend on LANES.
 
 Latency, valid and restart
 --------------------------
@@ -990,12 +995,12 @@ edge  action
 One more edge can be added by the phase of the two clocks. A COEF access
 runs the partition's handshake inside the same clk_reg cycle.
 
-The clk_dsp side takes a request on the third clk_dsp edge after it rises.
-The next edge loads the applied settings, the partition's ``cfg_enable``,
+On the third clk_dsp edge after the request rises, the clk_dsp side takes
+it and loads the applied settings, the partition's ``cfg_enable``,
 ``cfg_rate`` and ``cfg_shape`` and the strobe. ``restart`` is high for the
 single cycle after that, so the partition sees its new settings one cycle
 before the pulse. The acknowledge rises together with ``restart``. The
-``restart`` pulse therefore reaches the partition about 5 clk_dsp cycles
+``restart`` pulse therefore reaches the partition about four clk_dsp cycles
 after edge 2 and about five clk_reg cycles (100 ns) before ``reg_ack``. The
 restart itself happens at the partition's next counter wrap, up to 256
 clk_dsp cycles (233 ns) later, which can be after ``reg_ack``. A stop and a
@@ -1050,7 +1055,8 @@ content is qualified by a valid bit (capture, bypass, limiter word, select,
 deskew-0, previous) and the asynchronous first stages inside
 reset_synchronizer. The partitions' ``rst_n`` comes from four registers fed
 by the one clk_dsp reset, so all four phase counters clear and restart in
-the same cycle, one cycle after the top's own clk_dsp logic.
+the same cycle. They read 0 in the second cycle after the top's first cycle
+out of reset.
 
 =================================  ====================================================
 event                              result
@@ -1080,8 +1086,9 @@ completed on clk_dsp, and the reset returned the applied settings to their
 reset values. A rst_reg_n that falls after a clk_dsp access was raised lets
 that access complete on clk_dsp. If ``reg_req`` is still high after the
 reset, the host receives ``reg_err`` for it. The clk_dsp side's wait for the
-reset report assumes that clk_reg runs and is slower than clk_dsp, so the
-report is still high when clk_dsp leaves reset.
+reset report assumes that both clocks run when rst_dsp_n rises and that
+clk_reg is slower than clk_dsp, so the report is still high when clk_dsp
+leaves reset.
 
 Floorplan
 ---------
