@@ -72,7 +72,8 @@
       "+test=reconfig",
       "+test=phase",
       "+test=saturation",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=restart_fill"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,7 +59,8 @@
       "+test=reset_reg",
       "+test=reconfig",
       "+test=phase",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=restart_fill"
     ],
     "instance": "dut.u_channel0"
   },

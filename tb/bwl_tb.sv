@@ -139,6 +139,29 @@ module bwl_tb;
   longint marker_seen = -1;
   int marker_value = 0;
 
+  // Restart window of one channel: nothing good from the request up to the new run's first word
+  int watch_channel = -1;
+  longint watch_from;
+  longint watch_rise;
+
+  function automatic void watch_restart();
+    int c;
+    if (watch_channel < 0 || cycle <= watch_from)
+      return;
+    c = watch_channel;
+    if (cycle < watch_rise) begin
+      if (acq_valid[c] !== 1'b0 || acq_data[128 * c +: 128] !== '0)
+        bench_log::fail($sformatf("cycle %0d: channel %0d has acq_valid %b and acq_data %h after the APPLY of cycle %0d, before its first good word at %0d",
+                                  cycle, c, acq_valid[c], acq_data[128 * c +: 128], watch_from, watch_rise));
+    end
+    else begin
+      if (acq_valid[c] !== 1'b1)
+        bench_log::fail($sformatf("cycle %0d: channel %0d has acq_valid %b where the restart's first good word is due",
+                                  cycle, c, acq_valid[c]));
+      watch_channel = -1;
+    end
+  endfunction
+
   initial begin
     for (int c = 0; c < 4; c++) begin
       channel_check[c] = new(c);
@@ -157,6 +180,7 @@ module bwl_tb;
     cycle++;
     for (int c = 0; c < 4; c++)
       channel_check[c].tick(cycle, adc_data[80 * c +: 80], acq_data[128 * c +: 128], acq_valid[c], !rst_dsp_n);
+    watch_restart();
 
     // equal settings and equal inputs give equal outputs
     if (compare_pairs)
@@ -765,6 +789,7 @@ module bwl_tb;
       "phase": run_phase();
       "saturation": run_saturation();
       "reset_sweep": run_reset_sweep();
+      "restart_fill": run_restart_fill();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     finish();
@@ -1507,6 +1532,109 @@ module bwl_tb;
       if (channel_check[c].releases != sweep_resets + 1 || channel_check[c].release_rises != sweep_resets + 1)
         bench_log::fail($sformatf("channel %0d: %0d releases seen and %0d bypass rises after them, expected %0d",
                                   c, channel_check[c].releases, channel_check[c].release_rises, sweep_resets + 1));
+  endtask
+
+  // Restart of a filling run near its first valid
+  localparam int REG_PERIOD_PS = 20000;
+  localparam int RESTART_AFTER_EDGE_2 = 5;
+  localparam int OUTPUT_STAGES = 4;
+
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now / 1ps);
+  endfunction
+
+  // clk_dsp edges up to a time, as the clock generator places them
+  function automatic longint dsp_edges_at(longint time_ps);
+    return (time_ps - low_ps) / (low_ps + high_ps) + 1;
+  endfunction
+
+  // The partition sees a restart RESTART_AFTER_EDGE_2 cycles after the port's second clk_reg edge
+  // with reg_req high, and those edges lie 22 cycles apart. A clk_dsp reset released at a chosen
+  // cycle moves the wraps instead, so that the restart lands lead cycles from the first out_valid.
+  task automatic restart_near_fill(int channel, int rate, int shape, int lead);
+    logic [3:0] mask;
+    longint edge_ps;
+    longint request_ps;
+    longint restart_pin;
+    longint release_cycle;
+    longint start;
+    longint restart_start;
+    mask = 4'(1 << channel);
+    set_config(channel, 1, rate, shape);
+
+    // request edge, then the release that suits it
+    @(posedge clk_reg);
+    edge_ps = now_ps();
+    if (cycle != dsp_edges_at(edge_ps))
+      abort($sformatf("bench: cycle %0d at %0d ps, the clock period gives %0d", cycle, edge_ps,
+                      dsp_edges_at(edge_ps)));
+    #1ns;
+    rst_dsp_n = 0;
+    request_ps = edge_ps;
+    do begin
+      request_ps += REG_PERIOD_PS;
+      restart_pin = dsp_edges_at(request_ps + 2 * REG_PERIOD_PS) + RESTART_AFTER_EDGE_2;
+      release_cycle = restart_pin - lead + OUTPUT_STAGES - LIMITER_LATENCY[rate] - FILL[rate] - RESTART_GRID - 2 * 256;
+    end while (release_cycle < cycle + 10);
+    wait (cycle == release_cycle - 1);
+    #(high_ps * 1ps / 2);
+    rst_dsp_n = 1;
+
+    // fresh start, at the second wrap after the release
+    wait_reg(6);
+    apply_aligned(mask);
+    start = release_cycle + RESTART_GRID;
+    while (start <= last_request_cycle)
+      start += 256;
+    if (start != release_cycle + RESTART_GRID + 2 * 256)
+      abort($sformatf("bench: channel %0d starts at cycle %0d, planned for %0d", channel, start,
+                      release_cycle + RESTART_GRID + 2 * 256));
+
+    // restart at rate 0 while the run fills
+    set_config(channel, 1, 0, 0);
+    restart_start = start;
+    while (restart_start + RESTART_LAUNCH < restart_pin + 3)
+      restart_start += 256;
+    watch_from = dsp_edges_at(request_ps + longint'(host_request_delay / 1ps));
+    watch_rise = restart_start + LIMITER_LATENCY[0] + FILL[0];
+    if (now_ps() + 1000 > request_ps - REG_PERIOD_PS)
+      abort($sformatf("bench: restart edge at %0d ps passed before the APPLY was ready", request_ps));
+    #((request_ps - REG_PERIOD_PS - 1000 - now_ps()) * 1ps);
+    @(posedge clk_reg);
+    $display("channel %0d, rate %0d: restart request at cycle %0d, at the partition %0d cycles from out_valid, first good word due at %0d",
+             channel, rate, watch_from, lead, watch_rise);
+    watch_channel = channel;
+    apply(mask);
+    if (last_request_cycle != watch_from)
+      abort($sformatf("bench: restart requested at cycle %0d, planned for %0d", last_request_cycle, watch_from));
+
+    // STATUS while filling and once good
+    read_register(ADDRESS_STATUS);
+    wait (cycle >= watch_rise + 80);
+    read_register(ADDRESS_STATUS);
+  endtask
+
+  // restarts just before and after the first valid of a filling run, at rates 0 and 1
+  task automatic run_restart_fill();
+    watchdog_limit = 250us;
+    // A request raised in the time step of a clk_reg edge races with the port's sampling, so
+    // requests rise mid-cycle here and the port first sees them at the next edge.
+    host_request_delay = 10ns;
+    new_sources(STIMULUS_MIXED);
+    start_up();
+
+    read_shape("r0_sharp");
+    load_shape(0, 0, 0);
+    load_shape(1, 0, 0);
+    read_shape("r14_gauss");
+    load_shape_shared_low(1, 2);
+
+    for (int lead = -8; lead <= 2; lead++)
+      restart_near_fill((lead % 2 == 0) ? 0 : 1, 0, 0, lead);
+    for (int lead = -3; lead <= 0; lead++)
+      restart_near_fill(1, 1, 2, lead);
   endtask
 
 endmodule
