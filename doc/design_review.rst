@@ -587,3 +587,48 @@ it. The work on them is not finished.
      - minor
      - Not read yet.
      - none
+
+Faults found after release 1.3
+------------------------------
+
+Faults found at the ports and in the sign-off configuration after release
+1.3, each with the change and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 32 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A restart that reached a filling channel one or two cycles before its
+       first out_valid let one or two words of the previous run out with
+       acq_valid high. The lane armed on any low limiter valid after the
+       APPLY, including a low of the old run seen before the restart had
+       reached the partition's out_valid register.
+     - critical
+     - The partition sends its run parity (``out_run``) with ``out_valid``,
+       and the lane takes a limiter word as valid only when that parity
+       equals the parity of the restarts it has sent. This holds whatever
+       the partition's delay from restart to out_valid.
+     - ``restart_fill`` (fails before the change at 2 and 1 cycles before
+       the first out_valid, at rates 0 and 1), runs/acq_valid_repair.rst
+   * - K2
+     - The top's two tool rows opened the whole DRC and IR checks, so a
+       marker of any other rule, or a drop at the top's own cells, would
+       also have read OPEN.
+     - serious
+     - The DRC row names rule M4.W.3 alone. ``make strap-drop`` also judges
+       the top's own cells from sign-off's voltage files against the top's
+       2.5% share (scripts/top_cell_drop.py).
+     - runs/acq_valid_repair.rst, runs/checks_fail_once.rst
+   * - K3
+     - The specification gave the COEF address as a constant, the clk_dsp
+       side's load one edge late, and left out the reset edges, the reset
+       limit on stopped clocks, the clk_reg limit and the four-lane figures.
+     - minor
+     - Corrected in the interface, the plan and the integration notes.
+     - none (documents only)

@@ -47,8 +47,9 @@ nested_pins.py       tests/cases/nested_pins (make_case.py): one  FAIL, 2 of 4 M
                      M4 pads, one on its VDD pin, one beyond the  um, exit 1
                      pins' end
 top_cell_drop.py     tests/cases/top_cell_drop: a partition node  FAIL, VDD 2.714% (19.00 mV) at        PASS
-                     at 3.14% and three top cells, one of them    gen_lane[3].u_output/_0815_, VSS
-                     at 0.681 V on VDD                            1.286% passes, exit 1
+                     at 3.14% and three top cells, one of them    gen_lane[3].u_output/_0815_, VSS      (2.151%
+                     at 0.681 V on VDD                            1.286% passes, exit 1                 and
+                                                                                                        1.372%)
 flat_timing.tcl      routed levels of a rebuild of release 1.1,   FAIL, earliest data 37.5 ps after     PASS
 (input budget)       func at FF, CHANNEL_SDC =                    the mean register clock, below its    (37.5
                      tests/cases/flat_budget/above_least.sdc      least input delay of 60.0 ps, exit 1  against
