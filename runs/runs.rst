@@ -1000,3 +1000,33 @@ cell area. Each run has its record in this folder.
      - 5,396
      - recovery_1.rst
 
+   * - out_run build
+     - both
+     - make signoff of a4f796c from an empty build folder in a fresh clone: both levels routed, ECOs at both; sign-off fails the record item (figures moved) and the top's levels item; rules fail on trunk wire (26.4 / 23.7 um)
+     - +14.8 / +19.9
+     - 0
+     - +4.8 / +4.0
+     - 0
+     - 0 / 1,822 (M4.W.3)
+     - 5,386 / 3,408
+     - acq_valid_repair.rst
+   * - channel sign-off 15
+     - bwl_channel
+     - make signoff of a9ddf0b on the build of a4f796c (every layout stage up to date): SIGNOFF PASS
+     - +14.8
+     - 0
+     - +4.8
+     -
+     - 0
+     - 5,386
+     - acq_valid_repair.rst
+   * - top sign-off 12
+     - bwl_top
+     - the same make signoff: SIGNOFF OPEN on its two tool rows (IR 3.12%, DRC M4.W.3 alone); own checks round 12 fail the rule report's trunk wire only
+     - +19.9
+     - 0
+     - +4.0
+     -
+     - 1,822 (M4.W.3)
+     - 3,408
+     - acq_valid_repair.rst

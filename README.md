@@ -11,49 +11,48 @@ the top `bwl_top`.
 
 ![bwl_top](runs/bwl_top_routed.png)
 
-**Release 1.3 is commit 0efa154.** One `make signoff` of that commit
-rebuilt both levels from an empty build folder in a fresh clone, and the
-hand-off of both levels from the same unchanged checkout and `signoff run
---record` and `--release` of both levels, in checkouts of their own, ran
-on the same build, beside the make run once each level's final files were
-written (runs/release_1_3.rst; release notes in doc/releases.rst). Against
-release 1.2 (commit 7339e5e) clock gates are placed by row, the ECO
-repairs setup as well as hold, trunk guides move off rows that an M6
-supply pair covers and off M7 columns that the supply stacks close, and
-the hand-off models count the partitions' registers and are checked
-against the routed levels.
+**The design is commit a9ddf0b, and it is not signed off.** One `make
+signoff` of a4f796c rebuilt both levels from an empty build folder in a
+fresh clone. `make signoff` of a9ddf0b then ran on the same build folder,
+where every layout stage of both levels was up to date because its inputs
+are equal, and ran sign-off and our own checks again (runs/acq_valid_repair.rst).
+Every figure below is from that build. Against release 1.3 the partition
+sends its run parity (`out_run`) with `out_valid`, so that no word of an
+earlier run is marked valid after an APPLY, and the flow carries the cell
+and power recovery of runs/recovery_1.rst: chains reordered by clock leaf,
+SRAM clocks two tree levels up, hold cells trimmed, one tie cell per SRAM,
+the channel's input capture leaves one level up, and threshold recovery.
 
-- Signed off: the channel partition `bwl_channel`, SIGNOFF PASS, and PASS
-  under the release bars.
-- Not signed off: the top `bwl_top`. It passes 28 checks, fails none, and
-  is OPEN on two rows of `signoff/pending` that start with `tool:` (IR
-  drop and DRC, see below), tried again with signoff 1.6d.
-- Not met: the rule report's clock-trunk wire below the trunk layers.
-  The channel reads 32.5 um after its detailed route and 32.5 um after
-  its ECO (release 1.2: 40.4 and 40.4 um); the top reads 8.4 um, and ran
-  no ECO (release 1.2: 37.9 and 37.9 um), against zero. What is left in
-  the channel lies in M6 rows north of a supply pair that other trunks
-  fill, in M5 columns closed at an M5 supply pair, and in joins of pins
-  within 2.5 um of each other (runs/trunk_wire_8.rst); at the top it is
-  six pieces of 1.1 to 2.0 um joining a clock buffer to a load beside it,
-  two of them inside reserved M7 stripes. `make handoff` therefore ends
-  with an error at both levels after writing every view.
-- Thin: the channel meets setup at SS by 0.3 ps in sign-off (+1.6 ps in
-  the flow's own report), on input paths that carry two hold cells each
-  for the 10 ps input budget.
+- Signed off: the channel partition `bwl_channel`, SIGNOFF PASS.
+- Not signed off: the top `bwl_top`. It is OPEN on two rows of
+  `signoff/pending` that start with `tool:` (IR drop and DRC rule M4.W.3,
+  see below) and fails no check.
+- Not met: the rule report's clock-trunk wire below the trunk layers, 26.4
+  um in the channel (release 1.3: 32.5 um) and 23.7 um at the top (release
+  1.3: 8.4 um), against zero. The top's rise came with a tree of 599 trunk
+  nets against 392, and its cause was not read. `make handoff` therefore
+  ends with an error at both levels after writing every view.
+- Not met, from the recovery targets: the top's clock tree draws 7.77 mW
+  against release 1.3's 6.22 mW, with 507 leaf padding buffers; the top's
+  hold cells fell from 2,228 to 1,472, not by half; the block places
+  166,420 cells against the plan's about 124,000.
 - Open besides: top mutants 96, 100 and 103 survive and are not proved
   equivalent (runs/mutants_round3.rst).
+- Not run on this build: the hand-off, `signoff run --release`, and a build
+  of a9ddf0b from an empty folder.
 
-The top's models give clk_dsp a clock-tree path of 325.8 to 444.8 ps at
-SS, where sign-off reads a mean arrival of 420.2 ps at the top's port
-registers (doc/integration.rst gives every corner); release 1.2's models
-gave 146.8 to 154.6 ps and must not be used to balance a chip.
+**Release 1.3 is commit 0efa154** (runs/release_1_3.rst; release notes in
+doc/releases.rst). Its hand-off models give clk_dsp a clock-tree path of
+325.8 to 444.8 ps at SS, where its sign-off read a mean arrival of 420.2 ps
+at the top's port registers (doc/integration.rst gives every corner). This
+build's sign-off reads 454.0 ps. Release 1.2's models gave 146.8 to 154.6 ps
+and must not be used to balance a chip.
 
 Flat timing of both levels together passes in every mode and corner, with
 the input-budget bound: at FF the earliest data at a partition input
-arrives 29.9 ps (func) and 17.3 ps (shift) after the partition's mean
+arrives 53.4 ps (func) and 38.0 ps (shift) after the partition's mean
 register clock, against the partition's least input delay of 10 ps, so
-the margin is 7.3 ps (release 1.2: 1.4 ps). The least arrival follows the
+the margin is 28.0 ps (release 1.3: 7.3 ps). The least arrival follows the
 partition's views from build to build (runs/input_budget_2.rst), so the
 check stays in every `make signoff`.
 
@@ -65,36 +64,36 @@ test, given in its commit message and its run record.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`):
-channel sign-off 14, top sign-off 11 and own checks round 11, all in the
-release 1.3 run of runs/release_1_3.rst at commit 0efa154. IR and
+channel sign-off 15, top sign-off 12 and own checks round 12, all in
+`make signoff` of commit a9ddf0b (runs/acq_valid_repair.rst). IR and
 power figures rest on the assumed SRAM power, and every path through an
 SRAM uses its typical-only view, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +0.3 ps; top +68.0 ps; flat +14.8 ps | channel sign-off 14, top sign-off 11, flat timing |
-| clk_dsp, hold at FF | 8 ps uncertainty | channel +4.0 ps; top +4.7 ps; flat +4.0 ps (+14.7 ps at SS) | channel sign-off 14, top sign-off 11, flat timing |
-| scan shift at 100 MHz | both clocks | setup +6.65 ns channel; top +125.8 ps, the clk_reg to clk_dsp crossing under its maximum delay; hold as in function | channel sign-off 14, top sign-off 11 |
+| clk_dsp, setup at SS | 0.909 ns, 27 ps uncertainty, 5% OCV | channel +14.8 ps; top +19.9 ps; flat +15.5 ps | channel sign-off 15, top sign-off 12, flat timing |
+| clk_dsp, hold at FF | 8 ps uncertainty | channel +4.8 ps; top +4.0 ps; flat +4.0 ps (+19.1 ps at SS) | channel sign-off 15, top sign-off 12, flat timing |
+| scan shift at 100 MHz | both clocks | setup +6.74 ns channel; top +64.0 ps, the clk_reg to clk_dsp crossing under its maximum delay; hold as in function | channel sign-off 15, top sign-off 12 |
 | throughput | 8 samples in and out per channel per cycle | 8 in every bench run | bench, `samples_per_cycle` |
 | limiter-off latency | at most 6 cycles | 5 cycles | bench, `bypass_latency_cycles` |
-| cells | about 28,000 a partition, 12,000 top | 34,942 a partition and 16,920 top at synthesis; 38,435 placed a partition and 23,498 top | first synthesis, channel sign-off 14, top sign-off 11 |
+| cells | about 28,000 a partition, 12,000 top | 34,963 a partition and 16,932 top at synthesis; 36,109 placed a partition and 21,984 top | channel sign-off 15, top sign-off 12 |
 | SRAMs | 36 planned; 32 at three lanes | 6 a partition, 8 top, 32 | first synthesis |
-| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top sign-off 11 |
-| partition utilization at start | 53% | 52.97% | channel place 1 |
+| outline | twice as wide as tall | 440.208 x 220.050 um; partition 375.192 x 32.940 um | top sign-off 12 |
+| partition utilization at start | 53% | 52.99% | floorplan check |
 | channels between partitions | at most 12 um | 11.84 to 11.89 um | floorplan check |
 | layers | partition M1-M6, top M1-M7, M8/M9 power | as specified | routing check |
-| SLVT share | at most 32% | channel 20.9%, top 0% | rule report |
-| clock-pin slew | 60 ps at TT | channel 29.4 ps, top 30.0 ps | channel sign-off 14, top sign-off 11 |
-| port skew | 5% of the period (45.5 ps) | channel 39.7 ps, top 24.2 ps | channel sign-off 14, top sign-off 11 |
-| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.15% in sign-off (open, tool row), 0.096% from the M9 straps to the partition pins by `make strap-drop` (estimate) | channel sign-off 14, top sign-off 11, strap drop |
-| DRC, LVS | no class beyond a stock block's | channel 0; top 1,857 M4.W.3 markers on the partition's SRAM pins (open, tool row), every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 14, top sign-off 11, nested pins |
-| clock trunks below their layers | 0 | channel 32.5 um, top 8.4 um (open); left out as pin access and via landings, pieces under 1 um: 1,882 (244.4 um) and 1,506 (145.3 um) | rule report, own checks round 11 |
+| SLVT share | at most 32% | channel 13.9%, top 0% | rule report |
+| clock-pin slew | 60 ps at TT | channel 25.7 ps, top 25.9 ps | channel sign-off 15, top sign-off 12 |
+| port skew | 5% of the period (45.5 ps) | channel 32.0 ps, top 34.7 ps | channel sign-off 15, top sign-off 12 |
+| static IR drop | 0.5% partition, 2.5% top | channel 0.35%; top 3.12% in sign-off at the partitions' pin nodes (open, tool row); the top's own cells 2.151% on VDD and 1.372% on VSS, and 0.095% from the M9 straps to the partition pins (estimate), by `make strap-drop` | channel sign-off 15, top sign-off 12, strap drop |
+| DRC, LVS | no class beyond a stock block's | channel 0; top 1,822 M4.W.3 markers on the partition's SRAM pins (open, tool row) and no marker of another rule, every lone M4.W.3 edge on an SRAM pin by `make nested-pins`; LVS clean at both levels | channel sign-off 15, top sign-off 12, nested pins |
+| clock trunks below their layers | 0 | channel 26.4 um, top 23.7 um (open); left out as pin access and via landings, pieces under 1 um: 1,859 (240.9 um) and 1,702 (163.7 um) | rule report, own checks round 12 |
 | padding violations | 0 | 0 at both levels | rule report |
 | reserved M7 tracks | 25% in even stripes | 25.95% (1,785 of 6,878 tracks, 85 stripes) | rule report, floorplan check |
 | keep-out 25 x 25 um | no cells, no wire below M8 | 0 shapes, 0 cells | rule report, floorplan check |
-| scan chains | balanced, each ending near its port | 16 of 1,323 to 1,325 flops, 3 of 1,317 to 1,318, 1 of 155; every chain shifts | floorplan check, scan shift |
-| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 11 |
-| power | none given | 54.8 mW a channel, 298.9 mW in all (estimate) | channel sign-off 14, top sign-off 11 |
+| scan chains | balanced, each ending near its port | 16 of 1,325 flops, 3 of 1,318 to 1,320, 1 of 155; every chain shifts | floorplan check, scan shift |
+| coverage, mutants | 90% lines and branches; sign-off's bars | 98.5% and 97.3% at the top; 29 of 30 and 17 of 20 control mutants at the top, survivor 1 proved equivalent, 96, 100 and 103 not proved (runs/mutants_round3.rst) | top sign-off 12 |
+| power | none given | 54.4 mW a channel, 298.3 mW in all (estimate) | channel sign-off 15, top sign-off 12 |
 
 ## Layout of the repository
 
@@ -103,7 +102,7 @@ SRAM uses its typical-only view, so those figures are estimates.
 | rtl/ | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | macros/ | simulation models of the kit's register files and SRAM, whose shipped views have none usable |
 | model/ | bit-exact reference model, filter design and the generator of tests/cases |
-| tb/ | self-checking testbench of `bwl_top` (ten runs) |
+| tb/ | self-checking testbench of `bwl_top` (twelve runs) |
 | tests/cases/ | coefficient images and fill table, generated by model/gen_cases.py |
 | constraints/ | SDC by level and mode (func, shift, and the flow's own) |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the level settings |
@@ -131,8 +130,12 @@ in for each:
   strap. `make strap-drop` estimates the drop from the top's M9 straps to
   the partitions' M6 straps, through each via stack and along the strap,
   with the current drawn evenly; it fails over the partition's share of
-  0.5%.
-- Top DRC, M4.W.3 on the partition's SRAM pins. Sign-off draws an SRAM that
+  0.5%. Because the row opens the whole IR check, the same target also
+  reads the top sign-off's VDD and VSS voltage files and fails when any
+  instance other than the four partitions drops more than the top's share
+  of 2.5% (scripts/top_cell_drop.py).
+- Top DRC, M4.W.3 on the partition's SRAM pins. The row names that rule
+  alone, so a marker of any other rule fails the top's sign-off. Sign-off draws an SRAM that
   has no layout as its LEF pins, and leaves the markers on them to the
   abstract, only for the SRAMs of the level's own database. At the top the
   partition's SRAMs are empty cells in its GDS, so the partition's supply-via
@@ -155,7 +158,7 @@ in for each:
 | `make flat-timing` | flat timing of both routed levels in each mode and corner, the four runs side by side with their logs in `build/signoff/flat/`; fails on a negative slack or on an arrival at a partition input below the partition's least input delay |
 | `make four-state-netlist` | the four-state reset run on the routed netlists of both levels, after `make scan-sim` |
 | `make model` | filter figures, model self-test and the check that tests/cases is current |
-| `make strap-drop` | the drop from the top's M9 straps to the partitions' M6 straps, on the routed databases |
+| `make strap-drop` | the drop from the top's M9 straps to the partitions' M6 straps, on the routed databases, and the worst drop at the top's own cells from the top sign-off's voltage files |
 | `make nested-pins` | the partition's M4 on its SRAMs' pins, as the top's DRC sees it |
 | `make placed-ir` | the top placed from the channel's placed abstract, and its static drop before routing |
 | `make account` | cells of every stage's database of both levels by class, threshold flavour and unit, with sign-off's power by group where the level's sign-off run is in `build/signoff` (`build/account/`) |
