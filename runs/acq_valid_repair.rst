@@ -111,8 +111,12 @@ Misses and what was not run
 ---------------------------
 
 - Trunk wire at the top rose from 8.4 um in 6 of 392 trunk nets to 23.7 um
-  in 12 of 599. The tree has 599 trunk nets again, as release 1.2 had
-  559. The cause was not read. In the channel it fell from 32.5 to 26.4 um.
+  in 12 of 599. In the final database 371 of the 597 clock nets that drive
+  a buffer drive a leaf padding buffer (a short OpenROAD query, not kept in
+  the tree), so the padding makes most of the trunk nets, and each of the
+  five nets with the longest pieces (4.5 to 1.9 um) drives padding buffers
+  alone (3 to 8 of them). The other seven nets were not read. In the
+  channel trunk wire fell from 32.5 to 26.4 um.
 - The top's clock tree draws 7.77 mW against 6.22 mW. Leaf padding put 507
   buffers in three rounds, with the leaves spread from 419.2 to 612.5 ps
   at SS before padding. This is the same miss as in the recovery trials.

@@ -29,9 +29,10 @@ the channel's input capture leaves one level up, and threshold recovery.
   see below) and fails no check.
 - Not met: the rule report's clock-trunk wire below the trunk layers, 26.4
   um in the channel (release 1.3: 32.5 um) and 23.7 um at the top (release
-  1.3: 8.4 um), against zero. The top's rise came with a tree of 599 trunk
-  nets against 392, and its cause was not read. `make handoff` therefore
-  ends with an error at both levels after writing every view.
+  1.3: 8.4 um), against zero. At the top the leaf padding makes most of the
+  599 trunk nets, and the five nets with the longest pieces drive padding
+  buffers alone. `make handoff` therefore ends with an error at both levels
+  after writing every view.
 - Not met, from the recovery targets: the top's clock tree draws 7.77 mW
   against release 1.3's 6.22 mW, with 507 leaf padding buffers; the top's
   hold cells fell from 2,228 to 1,472, not by half; the block places
