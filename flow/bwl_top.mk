@@ -68,9 +68,9 @@ PULL_TO_LOADS := lane_strobe*
 # Clock tree. Built without obstruction awareness, the tree crosses the
 # partitions on M7 rather than going round them along the south margin, and
 # the west strip's capture registers come 55 ps after the mean, not 80
-# (runs/cts_top_ports_1.rst). The leaves more than 25 ps before the latest
-# one then get buffers ahead of them (flow/clock_pad.tcl), so that registers
-# at ports sit near the mean arrival.
+# (runs/cts_top_ports_1.rst). The branches whose leaves are all more than
+# 25 ps before the latest leaf then get buffers ahead of them
+# (flow/clock_pad.tcl), so that registers at ports sit near the mean arrival.
 CTS_EXTRA_ARGS := -no_obstruction_aware
 CLOCK_PAD_BELOW_PS := 25
 

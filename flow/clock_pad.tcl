@@ -1,4 +1,4 @@
-# Leaf padding: the early leaves of the register tree get buffers ahead of
+# Clock padding: the early parts of the register tree get buffers ahead of
 # them, so that registers at ports sit near the mean arrival.
 #
 # At the top, the adc capture registers stand in the 10 um west strip, and
@@ -7,11 +7,15 @@
 # of the lanes' east registers up to 55 ps before it. Sign-off holds a
 # register at a port to within 5% of the period of the mean arrival. The
 # tree builder gives no later leaf a shorter path, so the early ones are made
-# later instead: each round puts one buffer ahead of every leaf whose
-# registers arrive, on average, more than half a buffer's delay before the
-# target, which is the latest leaf's mean less CLOCK_PAD_BELOW_PS. The
-# partitions' clock pins get as many buffers as the top's mean moved, so
-# that the top stays balanced to their insertion delay.
+# later instead. A leaf is early when its registers arrive, on average, more
+# than half a buffer's delay before the target, which is the latest leaf's
+# mean less CLOCK_PAD_BELOW_PS. Each round puts one buffer ahead of the
+# highest tree node all of whose leaves are early, so that a branch of early
+# leaves takes one buffer, not one for each leaf: at the top, with the tree
+# of the build of a9ddf0b, one buffer for each early leaf made 507 padding
+# buffers in three rounds, and one for each such node 57, to the same mean
+# arrival. The partitions' clock pins get as many buffers as the top's mean
+# moved, so that the top stays balanced to their insertion delay.
 #
 # Sourced by cts.tcl after the tree. Times are in ps, the SDC's unit.
 
@@ -85,6 +89,19 @@ proc pad_arrival {iterm} {
   return $arrival
 }
 
+# The buffer that drives a tree node's input, or NULL
+proc pad_parent {inst} {
+  set net [[$inst findITerm A] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return NULL
+}
+
 # One buffer between the driver's input net and the driver, beside it
 proc pad_insert {block master driver index} {
   set input [$driver findITerm A]
@@ -111,9 +128,11 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
   estimate_parasitics -placement
   set register_leaves {}
   set block_leaves {}
+  set held_leaves {}
   set all {}
   foreach leaf [pad_leaves $block] {
     lassign $leaf net driver loads mixed
+    lappend held_leaves $driver
     set arrivals {}
     set blocks 0
     foreach iterm $loads {
@@ -155,18 +174,44 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
   }
   puts [format "clock pad round %d: %d leaves, register mean %.1f ps, spread %.1f to %.1f ps, target %.1f ps" $round \
     [llength $register_leaves] $mean [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $target]
-  set added 0
+  # A buffer goes ahead of the highest tree node all of whose leaves are
+  # early: every tree node above a leaf that is not early, a partition's
+  # clock pin, or registers left out of the mean, is held
+  set held [dict create]
+  set early {}
   foreach leaf $register_leaves {
     lassign $leaf driver leaf_mean mixed net loads
     if {$leaf_mean < $target - $stage / 2} {
-      if {$mixed} {
-        pad_split $block $pad_master $net $loads $round
-      } else {
-        pad_insert $block $pad_master $driver $round
-      }
-      incr added
+      lappend early $leaf
+      set held_leaves [lsearch -all -inline -not -exact $held_leaves $driver]
     }
   }
+  foreach driver [lsort -unique $held_leaves] {
+    for {set node $driver} {[is_buffer $node] && ![dict exists $held $node]} {set node [pad_parent $node]} {
+      dict set held $node 1
+    }
+  }
+  set nodes [dict create]
+  set added 0
+  foreach leaf $early {
+    lassign $leaf driver leaf_mean mixed net loads
+    if {[dict exists $held $driver]} {
+      # Registers on a net of the upper tree whose other loads are not all early
+      pad_split $block $pad_master $net $loads $round
+      incr added
+      continue
+    }
+    set node $driver
+    while {[is_buffer [pad_parent $node]] && ![dict exists $held [pad_parent $node]]} {
+      set node [pad_parent $node]
+    }
+    dict set nodes $node 1
+  }
+  foreach node [dict keys $nodes] {
+    pad_insert $block $pad_master $node $round
+    incr added
+  }
+  puts "clock pad round $round: [llength $early] early leaves, [dict size $nodes] tree nodes padded"
   # The partitions follow the top's mean, one buffer for each whole stage it moved
   set owed [expr {int(($mean - $first_mean) / $stage + 0.5)}]
   if {![info exists block_pads]} {

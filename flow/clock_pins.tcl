@@ -152,8 +152,8 @@ proc clock_pins_under_stripes {} {
 # What is left of the trunk wire below its layers after the guide lift and
 # the stripe step is mostly jogs of 1.0 to 1.75 um on M2 to M4 beside the
 # input pins of trunk-fed buffers, where the via stack from the trunk layer
-# could not come straight down, and the inner nets of the top's leaf padding
-# chains, one to three BUFx12 ahead of a leaf buffer on neighbouring rows
+# could not come straight down, and the inner nets of the top's padding
+# chains, one to three BUFx12 ahead of a tree buffer on neighbouring rows
 # (runs/trunk_wire_2.rst). Two placement steps answer them:
 #  - a chain of buffers in which each drives only the next (the padding
 #    chains, and any such pair the tree builder made) is placed in one row,
