@@ -585,8 +585,10 @@ it. The work on them is not finished.
      - The top's tree of release 1.3 has 392 trunk nets against 559 in
        release 1.2.
      - minor
-     - Not read yet.
-     - none
+     - Read after the recovery: the trunk nets follow the leaf padding,
+       since each padding buffer makes one more. Padded by tree node (K4),
+       the top has 149.
+     - runs/trunk_wire_9.rst
 
 Faults found after release 1.3
 ------------------------------
@@ -632,3 +634,17 @@ Faults found at the ports and in the sign-off configuration after release
      - minor
      - Corrected in the interface, the plan and the integration notes.
      - none (documents only)
+   * - K4
+     - The top's clock-trunk wire below M6 rose from 8.4 to 23.7 um, with
+       507 leaf padding buffers against 292 and the clock tree's power from
+       6.22 to 7.77 mW. Before padding the leaves spread from 419.2 to
+       612.5 ps at SS, the latest on one repeater of lane 0's east
+       registers, whose level-3 net also carries a deskew SRAM's clock
+       175 um away.
+     - serious
+     - Each padding round puts one buffer ahead of the highest tree node
+       whose leaves are all early, not one ahead of every early leaf: 57
+       buffers and 149 trunk nets at the same mean arrival. The trunk wire
+       that is left sits on the tree's level-3 and level-4 nets, and the
+       target of 8.4 um is not met.
+     - runs/trunk_wire_9.rst

@@ -1030,3 +1030,13 @@ cell area. Each run has its record in this folder.
      - 1,822 (M4.W.3)
      - 3,408
      - acq_valid_repair.rst
+   * - top padding by node
+     - bwl_top
+     - the top from its tree on with padding by tree node, in a copy of the build of a4f796c with that build's channel; top sign-off with --record: SIGNOFF OPEN on its two tool rows; rule report fails trunk wire (17.2 um, 9 of 149 nets)
+     - +19.5
+     - 0
+     - +4.0
+     - 0
+     - 2,038 (M4.W.3)
+     - 3,298
+     - trunk_wire_9.rst
