@@ -1040,3 +1040,33 @@ cell area. Each run has its record in this folder.
      - 2,038 (M4.W.3)
      - 3,298
      - trunk_wire_9.rst
+   * - padding build
+     - both
+     - make signoff of 295de35 from an empty build folder in a fresh clone: both levels routed, ECOs at both; rules fail on trunk wire (26.4 / 16.6 um)
+     - +14.8 / +15.4
+     - 0
+     - +4.8 / +4.5
+     - 0
+     - 0 / 2,038 (M4.W.3)
+     - 5,386 / 3,298
+     - top_padding_build.rst
+   * - channel sign-off 16
+     - bwl_channel
+     - the same make signoff: SIGNOFF PASS
+     - +14.8
+     - 0
+     - +4.8
+     -
+     - 0
+     - 5,386
+     - top_padding_build.rst
+   * - top sign-off 13
+     - bwl_top
+     - the same make signoff: SIGNOFF OPEN on its two tool rows (IR 3.12%, DRC M4.W.3 alone); own checks round 13 fail the rule report's trunk wire only
+     - +15.4
+     - 0
+     - +4.5
+     -
+     - 2,038 (M4.W.3)
+     - 3,298
+     - top_padding_build.rst

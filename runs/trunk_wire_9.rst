@@ -94,13 +94,19 @@ cell area                       3,297.8 um2           3,407.7 um2
 power, top in all               294.99 mW             298.28 mW
 DRC markers (M4.W.3 only)       2,038                 1,822
 top IR in sign-off (open)       3.12% VDD             3.12% VDD
-standard cells with signal pins 21,462                21,984
+placed cells (make account)     21,462                21,984
+clock buffers                   368                   818
+hold cells                      1,399                 1,472
+clock tree power                4.47 mW               7.77 mW
+port skew                       28.7 ps               34.7 ps
+clk_dsp arrival at SS           455.5 ps              454.0 ps
 ==============================  ====================  ====================
 
 The sign-off figures are from ``signoff run --record`` of the top on the
 routed trial, which gave SIGNOFF OPEN on the two tool rows (IR at
 u_channel3's pin nodes, DRC rule M4.W.3 alone) and wrote the top's rows of
-runs/signoff.csv. The cell count is the rule report's.
+runs/signoff.csv. Cell counts and power by group are from ``make account``
+on the same build.
 
 The trunk figure is the same on the detailed route and after the hold ECO,
 which keeps the trunk wires fixed. Its ten pieces of 1 um or more:
