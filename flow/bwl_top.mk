@@ -83,3 +83,9 @@ REPAIR_DESIGN_ARGS := -slew_margin 15 -max_wire_length 100
 # timing read below the top's own figure across the partition boundary is
 # extra hold uncertainty on the boundary paths (constraints/bwl_top.flow.sdc).
 HOLD_MARGIN_PS := 5
+
+# Clock trunks routed alone before the signals, with M2 to M5 closed but
+# within 0.2 um of each trunk pin (flow/trunk_route.tcl): routed with the
+# signals, the trunks left their M6 and M7 guides for M5 descents and M3
+# joins, 16.6 um below M6 in the make signoff of 295de35.
+TRUNK_PIN_WINDOW := 0.2

@@ -87,11 +87,16 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_4_placed.odb
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; false)
 
 $(OUT)/5_route.stamp: $(OUT)/4_cts.stamp FORCE
-	@scripts/stamp $@ $< flow/route.tcl flow/hold_trim.tcl flow/trunk_route.tcl flow/guide_move.tcl flow/supply_rows.tcl $(wildcard flow/$(DESIGN).route.tcl) -- "$(REPAIR_DESIGN_ARGS)" "$(HOLD_MARGIN_PS)"
+	@scripts/stamp $@ $< flow/route.tcl flow/hold_trim.tcl flow/trunk_route.tcl flow/guide_move.tcl flow/supply_rows.tcl $(wildcard flow/$(DESIGN).route.tcl) -- "$(REPAIR_DESIGN_ARGS)" "$(HOLD_MARGIN_PS)" "$(TRUNK_PIN_WINDOW)"
 
 $(OUT)/5_2_route.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
 	rm -f $(OUT)/5_3_eco.odb
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; false)
+	# With TRUNK_PIN_WINDOW the first session stops after the trunks' pass,
+	# and the signals are routed in a session of its own (flow/route.tcl)
+	if [ -n "$(TRUNK_PIN_WINDOW)" ]; then \
+	  START=trunk $(OPENROAD) flow/route.tcl > $(LOGS)/5_2_route_signals.log 2>&1 || { tail -20 $(LOGS)/5_2_route_signals.log; exit 1; }; \
+	fi
 
 $(OUT)/6_final.stamp: $(OUT)/5_route.stamp FORCE
 	@scripts/stamp $@ $< flow/finish.tcl flow/vt_recover.tcl flow/vt_apply.tcl

@@ -1,6 +1,7 @@
 # Global route with repair, then detailed route. START=detail resumes from
-# the saved global route, and START=eco repairs hold on the routed database
-# with the parasitics that finish.tcl extracted.
+# the saved global route, START=trunk from the trunks' pass (levels with
+# TRUNK_PIN_WINDOW), and START=eco repairs hold on the routed database with
+# the parasitics that finish.tcl extracted.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/trunk_route.tcl
 # The guide move, which both levels' route files source too, is read here
@@ -9,7 +10,7 @@ source $::env(FLOW_DIR)/guide_move.tcl
 source $::env(FLOW_DIR)/supply_rows.tcl
 set reports $::env(REPORTS)
 set start [expr {[info exists ::env(START)] ? $::env(START) : "global"}]
-set odb [dict get {global 4_cts.odb detail 5_1_grt.odb eco 5_2_route.odb} $start]
+set odb [dict get {global 4_cts.odb detail 5_1_grt.odb trunk 5_1_trunk.odb eco 5_2_route.odb} $start]
 read_db $::env(OUT)/$odb
 
 define_corners slow fast
@@ -314,7 +315,7 @@ if {$slow_wns < -45} {
 }
 
 # Lifted guides move off blocked and shared tracks (flow/guide_move.tcl)
-if {$start ne "eco"} {
+if {$start ni {eco trunk}} {
   lift_trunk_guides $trunk_layer $::env(MAX_ROUTING_LAYER)
   move_trunk_guides_to_free_tracks $trunk_layer $::env(MAX_ROUTING_LAYER)
   # Off rows that an M6 supply pair covers: the top's longest trunk piece ran
@@ -337,6 +338,18 @@ if {$start ne "eco"} {
 # (flow/trunk_route.tcl, runs/trunk_wire_5.rst); not used by the flow
 if {[env_list TRUNK_PASS_LAYERS] ne ""} {
   route_trunks_alone {*}[env_list TRUNK_PASS_LAYERS] $reports
+}
+# Trunk nets first, alone, in the levels that set TRUNK_PIN_WINDOW
+# (flow/trunk_route.tcl). The session ends after that pass, since a second
+# detailed route in one session keeps the first one's pin access, in which
+# the other nets had none (DRT-0218 on every signal net); make routes the
+# signals with START=trunk. The ECO keeps the fixed trunk wires and has no
+# such pass: a trunk net that it frees is routed with the signals.
+if {$start ni {eco trunk} && [env_list TRUNK_PIN_WINDOW] ne ""} {
+  route_trunks_in_windows $::env(TRUNK_PIN_WINDOW) $reports
+  save_stage 5_1_trunk.odb
+  puts "trunk pass saved in 5_1_trunk.odb; the signals are routed with START=trunk"
+  exit
 }
 # The ECO routes around the trunks' fixed wires
 if {$start eq "eco"} {

@@ -267,3 +267,145 @@ proc fix_trunk_wires {} {
   }
   puts "trunk wires fixed: $fixed of [llength $trunks] trunk nets"
 }
+
+# Trunk nets routed alone, with the layers below the trunk layers closed
+# except in a window round each pin of a trunk net (levels that set
+# TRUNK_PIN_WINDOW, in um). Routed together with the signals, the detailed
+# router left a trunk guide on M7 for a piece on M5 or M3 where that saved
+# vias: at the top of the make signoff of 295de35, a 3.93 um descent on M5
+# to a pin 4.4 um from the M6 trunk (clknet_3_4_1_clk_dsp_regs), and M3
+# joins of 1.1 to 2.0 um between a leaf-split buffer and leaf buffers in its
+# column (runs/trunk_wire_9.rst). Holding the router's layer range to the
+# trunk layers found no path in the channel (DRT-0255, runs/trunk_wire_5.rst),
+# since no on-track via stack reaches them from M1: each stack needs jogs of
+# up to one track on the layers between. Here the router keeps every layer,
+# and obstructions on the layers below the trunk layers leave it only the
+# windows, whose size bounds each low piece. The obstructions go again
+# before the signals are routed, and the trunk wires stay FIXED.
+proc route_trunks_in_windows {window reports} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set margin [um $window]
+  set trunks [trunk_nets]
+  # Windows round the pins of trunk nets: cells' pins and the ports. A
+  # partition's clock pin is on a trunk layer and needs none.
+  set windows {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set rects [window_complement [$block getDieArea] $windows]
+  # Layers from the lowest routing layer up to the one below the trunk layers
+  set low_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set closed {}
+  set obstructions {}
+  for {set level $low_level} {$level < $top_level - 1} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    lappend closed [$layer getName]
+    foreach rect $rects {
+      lappend obstructions [odb::dbObstruction_create $block $layer {*}$rect]
+    }
+  }
+  puts "trunk pass: [llength $windows] pin windows of $window um, [llength $rects] obstructions on each of [join $closed {, }]"
+  set unrouted [lmap net $trunks {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
+  puts "trunk pass: [llength $unrouted] of [llength $trunks] trunk nets without a wire"
+  set hidden [hide_nets_except $trunks]
+  puts "trunk pass: [llength $hidden] other nets set aside"
+  set_thread_count 8
+  detailed_route -output_drc $reports/route_trunk_drc.rpt -verbose 1
+  set_thread_count $::env(THREADS)
+  restore_hidden_nets $hidden
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set missing [lmap net $unrouted {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+  if {[llength $missing]} {
+    error "trunk pass: [llength $missing] trunk nets not routed, e.g. [lrange $missing 0 4]"
+  }
+  # The pass must end clean, since the signals' route does not rip up the
+  # fixed trunk wires it leaves
+  drc_report_clean $reports/route_trunk_drc.rpt
+  fix_trunk_wires
+}
+
+# A detailed router's DRC report with no marker: the router writes an empty
+# file when it leaves no violation. A missing file or any line in it stops
+# the run.
+proc drc_report_clean {path} {
+  if {![file exists $path]} {
+    error "no DRC report $path"
+  }
+  set file [open $path]
+  set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*$}]
+  close $file
+  if {[llength $lines]} {
+    error "DRC report $path is not empty: [lindex $lines 0] ([llength $lines] lines)"
+  }
+}
+
+# Rectangles that cover an area but for the given windows, as {x1 y1 x2 y2}
+# lists in database units: bands between the windows' edges, each cut at the
+# windows that span it, and equal neighbouring bands merged
+proc window_complement {area windows} {
+  set ys [list [$area yMin] [$area yMax]]
+  foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    lappend ys [expr {max($y1, [$area yMin])}] [expr {min($y2, [$area yMax])}]
+  }
+  set ys [lsort -integer -unique $ys]
+  set rects {}
+  # Open rectangles by their x span: {x1 x2} -> y1
+  set open [dict create]
+  for {set i 0} {$i < [llength $ys] - 1} {incr i} {
+    set ya [lindex $ys $i]
+    set yb [lindex $ys [expr {$i + 1}]]
+    set spans {}
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      if {$y1 <= $ya && $y2 >= $yb} {
+        lappend spans [list $x1 $x2]
+      }
+    }
+    set gaps {}
+    set x [$area xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {$x1 > $x} {
+        lappend gaps [list $x [expr {min($x1, [$area xMax])}]]
+      }
+      set x [expr {max($x, $x2)}]
+    }
+    if {$x < [$area xMax]} {
+      lappend gaps [list $x [$area xMax]]
+    }
+    set next [dict create]
+    foreach gap $gaps {
+      if {[dict exists $open $gap]} {
+        dict set next $gap [dict get $open $gap]
+        dict unset open $gap
+      } else {
+        dict set next $gap $ya
+      }
+    }
+    dict for {gap y1} $open {
+      lappend rects [list {*}[lrange $gap 0 0] $y1 [lindex $gap 1] $ya]
+    }
+    set open $next
+  }
+  dict for {gap y1} $open {
+    lappend rects [list [lindex $gap 0] $y1 [lindex $gap 1] [$area yMax]]
+  }
+  return $rects
+}
