@@ -38,3 +38,7 @@ PLACE_DENSITY := 0.62
 # SS in sign-off (at most 45.5 ps) and lacked 35 to 46 ps of hold at FF
 # (runs/recovery_1.rst)
 PORT_LEAVES_UP := 1
+
+# Clock trunks routed alone before the signals, with M2 to M4 closed but
+# within 0.2 um of each trunk pin (flow/trunk_route.tcl), as at the top
+TRUNK_PIN_WINDOW := 0.2

@@ -287,14 +287,12 @@ proc route_trunks_in_windows {window reports} {
   set tech [ord::get_db_tech]
   set margin [um $window]
   set trunks [trunk_nets]
-  # Windows round the pins of trunk nets: cells' pins and the ports. A
-  # partition's clock pin is on a trunk layer and needs none.
+  # Windows round the pins of trunk nets: cells' pins, the ports, and the
+  # clock pins of blocks, since an SRAM's clock pin is on M4 (a partition's
+  # is on a trunk layer, and its window is unused)
   set windows {}
   foreach net $trunks {
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
       set box [$iterm getBBox]
       lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
