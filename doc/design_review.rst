@@ -648,3 +648,16 @@ Faults found at the ports and in the sign-off configuration after release
        that is left sits on the tree's level-3 and level-4 nets, and the
        target of 8.4 um is not met.
      - runs/trunk_wire_9.rst
+   * - K5
+     - The top's trunk nets, routed with the signals, left their M6 and M7
+       guides where a lower path saved vias: M5 and M3 descents to a pin
+       up to 3.9 um long, and M3 joins between a leaf-split buffer and the
+       leaf buffers in its column, 16.6 um below M6 in 9 nets. The
+       channel's figure moved from 26.4 to 27.8 um with its flow
+       unchanged, as its detailed route did not repeat.
+     - serious
+     - Both levels route their trunk nets alone before the signals, with
+       the layers below the trunk layers closed but within 0.2 um of each
+       trunk pin, and keep their wires fixed: 0.0 um at the top, 7.7 um
+       in the channel, all of it inside the windows.
+     - rule report; runs/trunk_wire_10.rst

@@ -1070,3 +1070,53 @@ cell area. Each run has its record in this folder.
      - 2,038 (M4.W.3)
      - 3,298
      - top_padding_build.rst
+   * - top trunk pass
+     - bwl_top
+     - the top routed again from the global route of the make signoff of 295de35 (a copy of its build folder), its trunk nets alone in pin windows before the signals, then its ECO; top sign-off with --only on the physical and timing groups: open on its two tool rows only; rule report PASS (trunk wire 0.0 um)
+     - +16.8
+     - 0
+     - +5.3
+     - 0
+     - 2,038 (M4.W.3)
+     - 3,298
+     - trunk_wire_10.rst
+   * - build of a3a1729
+     - both
+     - make signoff of a3a1729 from an empty build folder: channel SIGNOFF PASS; top SIGNOFF FAIL on its record item (setup +41.0 ps against +19.5 recorded), open on its tool rows; rules fail on trunk wire (channel 27.8 um with its flow unchanged, top 2.2 um)
+     - +15.9 / +41.0
+     - 0
+     - +4.7 / +4.0
+     - 0
+     - 0 / 1,822 (M4.W.3)
+     - 5,386 / 3,298
+     - trunk_wire_10.rst
+   * - build of 6da7a85
+     - both
+     - make signoff of 6da7a85 from an empty build folder in a fresh clone: trunk nets of both levels routed alone in pin windows, ECOs at both; rules fail on the channel's trunk wire alone (7.7 um; top 0.0 um)
+     - +15.9 / +30.1
+     - 0
+     - +4.3 / +5.5
+     - 0
+     - 0 / 2,038 (M4.W.3)
+     - 5,386 / 3,297
+     - trunk_wire_10.rst
+   * - channel sign-off 17
+     - bwl_channel
+     - the same make signoff: SIGNOFF PASS
+     - +15.9
+     - 0
+     - +4.3
+     -
+     - 0
+     - 5,386
+     - trunk_wire_10.rst
+   * - top sign-off 14
+     - bwl_top
+     - the same make signoff: SIGNOFF OPEN on its two tool rows (IR 3.12%, DRC M4.W.3 alone); own checks round 14 fail the rule report's channel trunk wire only
+     - +30.1
+     - 0
+     - +5.5
+     -
+     - 2,038 (M4.W.3)
+     - 3,297
+     - trunk_wire_10.rst
