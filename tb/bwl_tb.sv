@@ -262,11 +262,14 @@ module bwl_tb;
   logic [31:0] carried [0:3];
   bit holding_known [0:3];
 
+  // A clk_dsp reset clears the COEF holding registers to 0, so a high half written after it
+  // stores a low half of 0. The bench starts with rst_dsp_n low.
   initial begin
     for (int c = 0; c < 4; c++) begin
       config_shadow[c] = '0;
       applied[c] = '0;
-      holding_known[c] = 0;
+      coef_holding[c] = '0;
+      holding_known[c] = 1;
       for (int w = 0; w < 128; w++)
         coef_known[c][w] = 0;
     end
@@ -275,7 +278,8 @@ module bwl_tb;
   always @(negedge rst_dsp_n) begin
     for (int c = 0; c < 4; c++) begin
       applied[c] = '0;
-      holding_known[c] = 0;
+      coef_holding[c] = '0;
+      holding_known[c] = 1;
     end
   end
 
@@ -982,6 +986,11 @@ module bwl_tb;
     end
     expect_refusal(1, ADDRESS_ID, 32'h0);
     expect_refusal(1, ADDRESS_STATUS, 32'hFF);
+
+    // A high half written first after start-up stores a low half of 0
+    write_register(coef_address(0, 21, 1), 32'h2468_ACE0);
+    read_register(coef_address(0, 21, 0));
+    read_register(coef_address(0, 21, 1));
     expect_refusal(0, ADDRESS_APPLY, '0);
     for (int c = 0; c < 4; c++)
       expect_refusal(1, applied_address(c), 32'h1);
@@ -1091,6 +1100,9 @@ module bwl_tb;
     wait_filled(4'b0111, 4000);
     wait_dsp(200);
 
+    // A low half waits in channel 1's holding register when the reset comes
+    write_register(coef_address(1, 40, 0), 32'h0BAD_C0DE);
+
     // long reset in mid-traffic
     #0.37ns;
     rst_dsp_n = 0;
@@ -1113,6 +1125,10 @@ module bwl_tb;
     read_register(coef_address(0, 7, 1));
     read_register(coef_address(2, 64 + 15, 0));
     read_register(ADDRESS_STATUS);
+    // The reset cleared the holding register: the word takes a low half of 0
+    write_register(coef_address(1, 40, 1), 32'h1357_9BDF);
+    read_register(coef_address(1, 40, 0));
+    read_register(coef_address(1, 40, 1));
     wait_dsp(300);
 
     // short pulse while a COEF read waits on clk_dsp
