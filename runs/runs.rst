@@ -1120,3 +1120,13 @@ cell area. Each run has its record in this folder.
      - 2,038 (M4.W.3)
      - 3,297
      - trunk_wire_10.rst
+   * - bench faults 1
+     - both
+     - bench of 29cbada on the lost reset of the COEF holding register: run reset_dsp fails at both levels; the unchanged RTL passes bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_faults_1.rst
