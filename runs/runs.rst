@@ -1130,3 +1130,13 @@ cell area. Each run has its record in this folder.
      -
      -
      - bench_faults_1.rst
+   * - bench faults 1 build
+     - both
+     - make signoff of e8d4039 from empty: gatesim passes with the new bench at both levels; channel SIGNOFF PASS, top OPEN on its two tool rows; the top's route did not repeat that of 6da7a85
+     - +15.9 / +24.7
+     - 0
+     - +4.3 / +5.1
+     -
+     - 2,038 (M4.W.3, top)
+     - 5,386 / 3,296
+     - bench_faults_1.rst
